@@ -1,0 +1,216 @@
+Narwhal-HST specification
+=========================
+
+Narwhal-HST is the partial-histogram engine of an automotive scanning lidar receiver. One block serves the 16 zones of one half of a scan column, and the chip carries two of them. Four converter lanes deliver 13-bit timestamps (250 ps steps over a 2.048 us shot) tagged with a zone. Each timestamp increments one bin of its zone's 256-bin coarse histogram, and one bin of a 64-bin fine window when it falls inside one. At frame end the block streams each zone's best coarse bins and its fine windows to the peak-extraction DSP and clears both histograms.
+
+The block is one flat level, ``narwhal_hst``, on IHP SG13G2 at 120 MHz. What is seen at the ports and registers is specified in the interface specification. This document gives the architecture, the memories, the clocks and skew schedule, scan, the floorplan and the budgets from which the main sizes are derived.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - function
+   * - ``nw_ingress_lane``
+     - 4
+     - lane register on ``clk_tdc``, 16-entry asynchronous FIFO of 19-bit entries (timestamp valid, shot marker, zone, time), marker barrier state, offset correction and range check on the read side
+   * - ``nw_crossbar``
+     - 1
+     - barrier release, shot token, steering by zone[1:0], room per bank
+   * - ``nw_bank_queue``
+     - 4
+     - eight entries, up to four writes and one read a cycle, bypassed when empty
+   * - ``nw_bank``
+     - 4
+     - C2 stage, window-hit test, token hold, two clock gates, and the units below
+   * - ``nw_coarse_update``
+     - 4
+     - 512x32 SRAM, read capture, forwarding, saturating increment, whole-word write, clear and read-back
+   * - ``nw_fine_update``
+     - 4
+     - 256x32 SRAM, 256 valid bits in flops, same pipeline as the coarse update
+   * - ``nw_cand_zone``
+     - 16
+     - the zone's candidate list sorted in flops, crosstalk mask, two window slots and their retarget
+   * - ``nw_readout``
+     - 1
+     - frame record stream, clear sequencing, coarse read-back
+   * - ``nw_frame_ctrl``
+     - 1
+     - frame state, held starts, post-reset clear, frame number and shot count
+   * - ``nw_cfg_regs``
+     - 1
+     - AXI4-Lite slave, registers, counters, interrupt, shadow copies in ``clk_core``
+   * - wrappers
+     - 
+     - ``nw_sram_512x32``, ``nw_sram_256x32``, ``nw_clock_gate`` (sg13g2_slgcp_1), ``nw_sync``, ``nw_reset_sync``, ``nw_async_fifo``
+
+A bank holds zones b, b + 4, b + 8 and b + 12 (bank = zone[1:0]), so neighbouring zones fall in different banks and a spread return loads all four banks evenly.
+
+Update pipeline
+---------------
+
+A timestamp passes six ``clk_core`` stages from its FIFO read to the landing of its count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - C0
+     - FIFO read, frame-open test, offset correction, range check, register
+   * - C1
+     - crossbar, queue write or bypass, register
+   * - C2
+     - fine-window hit against the zone's slot bases, coarse and fine read addresses to port A
+   * - C3
+     - SRAM read, DOUT captured in flops placed at the macro pins
+   * - C4
+     - half select, forwarding, saturating increment
+   * - C5
+     - whole-word write through port B, candidate insert, fine valid bit set
+
+The macros have no read-write conflict handling. A read sampled at the end of a cycle sees only writes sampled before that edge. An update in C4 therefore forwards from the three updates whose reads preceded its own by one, two and three cycles: the C5 write register and two history registers (C6, C7), youngest first, matched on the word address. Every write is a whole 32-bit word made of the forwarded or read word with one 16-bit half incremented, so forwarding on the word is exact and the bit-mask inputs stay at all ones. The fine pipeline forwards the same way. A fine word whose valid bit is clear reads as zero, so the first write to it after a clear writes the other half as zero.
+
+The candidate insert is the count loop. A zone may update every cycle, so the tracker's loop (old list, compare with the new count, shift, new list) closes in one cycle. The list equals the zone's top ``NCAND`` unmasked non-zero bins with ties to the lower bin. Because a count only rises by one, a bin already in the list moves up past the entries it now beats, and a bin outside the list can only replace the last entry.
+
+Shot markers and windows
+------------------------
+
+Each lane's FIFO carries the shot marker as its own entry bit. At the read side a lane that has read its marker pops nothing more until all four lanes have read theirs. The crossbar then writes one token into all four bank queues in the same cycle, behind every entry of the old shot, provided a frame is open. A bank computes new slot bases from its trackers in the cycle in which its token is in C5, and holds entries behind the token in C2 until the bases apply.
+
+To keep the six-cycle landing at shot boundaries, the lanes also pop nothing in the three cycles after a release that issued a token. The first new-shot timestamp is then read four cycles after the release and reaches C2 in the first cycle with the new bases. The cost is the barrier wait plus three cycles a shot, against 41 spare cycles a bank (245.8 core cycles a shot for 204.8 updates at 400 M/s). The FIFOs hold 16 entries so that this stop, the pointer synchronizers' latency and a short bank conflict fit without loss.
+
+A retarget slides a slot by one coarse bin at most while its candidate still places a window. The departing half is cleared by resetting its 16 valid bits, and a larger move clears all 32. Windows are not moved while no frame is open, so bases and fine data stay fixed from frame end until the last fine beat is streamed.
+
+Frames and readout
+------------------
+
+At frame end the block drains (queues and pipelines empty, at most 40 cycles), then streams the header, the candidate records, the slot bases and 512 beats of fine bins, and meanwhile clears the coarse SRAMs through both ports in 256 cycles. Fine beats are read two words at a time, one word on each port of the fine SRAM, and the valid bits are then cleared in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles at ``NCAND`` = 4
+   * - drain
+     - at most 40
+   * - stream
+     - 1 + 24 + 4 + 512 = 541
+   * - latency through the readout pipeline
+     - about 10
+   * - total, without back-pressure
+     - at most 591 of the 600 allowed
+
+Each step of ``NCAND`` adds six candidate beats, so ``NCAND`` above 4 needs an earlier start of the stream.
+
+Configuration is written on ``clk_cfg`` and copied into ``clk_core`` shadow registers at frame open. ``clk_cfg`` is ``clk_core`` divided by two with aligned rising edges, so the paths between the two domains are timed at the core period and need no synchronizer. A command from ``clk_cfg`` is a toggle that the core compares with its own copy, so that the core sees it exactly once. Core events are held for two core cycles so that ``clk_cfg`` samples them. Every flop on these crossings is reset synchronously in its own clock, so a reset of either domain changes it only on a clock edge and the crossing stays timed. While either domain is in reset the core's copy of each toggle follows the toggle, so a reset never makes a command edge.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - use
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 4
+     - 685.49 x 219.77
+     - coarse histograms, 4 zones x 256 bins of 16 bits; address {zone[3:2], bin[7:1]}, bin[0] selects the half
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - 702.83 x 136.97
+     - fine windows, 4 zones x 2 slots x 2 halves x 16 words; address {zone[3:2], slot, coarse bin[0], fine[4:1]}
+
+Port A reads and port B writes, and both write zero during the coarse clear. The wrappers tie A_DLY and B_DLY to 1, the bit masks to all ones and the BIST inputs to 0, and hold MEN low while ``scan_mode`` is high. Slow-corner clock to DOUT is 6.6 ns (512 words) and 5.3 ns (256 words). Address setup is negative, but hold is up to 1.0 ns on address, data and mask at the slow corner.
+
+Clocks and skew schedule
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - sinks
+     - source pin
+   * - ``clk_core``
+     - 8.333 ns
+     - most flops, 16 SRAM clock pins, two gates per bank
+     - north edge, centre
+   * - ``clk_cfg``
+     - 16.666 ns
+     - registers and interrupt, about 600 flops
+     - north edge
+   * - ``clk_tdc``
+     - 10.0 ns
+     - lane registers and FIFO write sides
+     - west edge, middle
+
+All three trees aim at one mean insertion delay at the slow corner, which both neighbours balance to, and no sink may exceed 2.7 ns. ``clk_cfg`` is matched to ``clk_core`` because their crossings are timed. Each bank has one clock gate for its pipeline registers and one for its four zone trackers.
+
+The skew schedule is a committed table (pin, clock, offset, reason) with two groups:
+
+- The 16 SRAM clock pins run 0.35 ns before the ``clk_core`` register mean. They are fed from a branch off the trunk, and the read path gains 0.35 ns. Because the offset is made of tree buffers it shrinks to about 0.18 ns at the fast corner.
+- The zone tracker registers run 0.15 ns after the mean, through delay cells on the tracker gates' output nets. The C5 insert gains 0.15 ns from the tracker-to-window path, which has slack.
+
+With every pin within 0.10 ns of its target (the requirement is 0.15 ns) the worst spread per domain is 0.15 + 0.10 + 0.35 + 0.10 = 0.70 ns, against 0.8 ns allowed. Port registers carry no offset and stay within 0.3 ns of each other. A late group opens hold paths from early neighbours, in scan chains too, so chains are ordered not to step from an early group into a late one.
+
+Scan
+----
+
+Eight chains are balanced to within one flop and ordered by placement. A chain crosses clock domains only through a lockup latch (sg13g2_dllrq_1). In the shift mode all three clock ports carry one 25 MHz test clock, ``scan_en`` and ``scan_mode`` are 1, clock gates are enabled through their test input, and reset synchronizers pass the reset port directly. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a 1.4:1 rectangle, wider than tall, sized for 52% starting utilization of the macros (0.988 mm2) and the scan-inserted standard cells. The flow computes it from the synthesized netlist. Signals route on Metal1 to Metal5, and the grid uses Metal5 and TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, west to east
+     - contents
+   * - west strip
+     - ingress lanes; ``tdc_`` pins on the west edge, lane 0 at the north
+   * - column W
+     - bank 0 above bank 1. From north: coarse SRAM 0 on the north edge (R0, pins down), bank 0 channel, fine SRAM 0 (MX, pins up), fine SRAM 1 (R0, pins down), bank 1 channel, coarse SRAM 1 on the south edge (MX, pins up)
+   * - spine
+     - crossbar, queues, frame control, registers; ``seq_``, ``cfg_`` and clock pins on the north edge, scan pins on the south edge
+   * - column E
+     - banks 2 and 3, laid out as column W
+   * - east strip
+     - readout; ``dsp_`` pins on the east edge
+
+Each bank channel holds the bank's update pipelines and its four zone trackers, facing the pins of both of its SRAMs. The read capture flops sit in the first rows below the DOUT pins. SRAMs block Metal1 to Metal4, so no pin lies beside a macro strip, and signals cross a macro only on Metal5. Macro halos are at least 20 um on the pin side.
+
+The grid has Metal1 followpins, Metal5 straps across the SRAMs to reach their Metal4 supply pins (VDD, VDDARRAY joined to VDD, VSS), and TopMetal1 straps over the whole core as the block's supply pins, with no ring. The IR analysis feeds the grid where the chip's TopMetal2 straps cross TopMetal1, at the pitch given in the integration notes. Static drop is at most 3% per rail.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - cells
+     - about 30,000 placed
+   * - SRAM read, slow corner
+     - 8.333 - 0.25 uncertainty - 6.70 x 1.05 DOUT - 0.30 capture setup - 0.18 OCV on the unshared clock branches = 0.57 ns for wire, plus at least 0.25 ns from the SRAM offset after its tolerance
+   * - SRAM input hold
+     - worst at the slow corner (about 1.05 ns on address, data and mask), about one delay cell per pin
+   * - throughput
+     - 4 lanes x 100 MHz = 400 M/s; each bank serves 120 M/s against 100 M/s with zones spread
+   * - readout
+     - at most 600 ``clk_core`` cycles from ``seq_frame_end`` to the last beat, drain included
+   * - clock
+     - insertion at most 2.7 ns; per-domain spread at most 0.8 ns with offsets; port registers within 0.3 ns; offsets within 0.15 ns; hold buffers under 8% of cell area
+   * - IR
+     - 3% static per rail

@@ -1,0 +1,208 @@
+// Candidate list, crosstalk mask and fine-window slots of one zone
+module nw_cand_zone #(
+  parameter int NCAND = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   insert,
+  input  logic [7:0]             insert_bin,
+  input  logic [15:0]            insert_count,
+  input  logic                   mask_en,
+  input  logic [7:0]             mask_low,
+  input  logic [7:0]             mask_high,
+  input  logic                   retarget,
+  input  logic                   clear,
+  output logic [NCAND-1:0][7:0]  cand_bin,
+  output logic [NCAND-1:0][15:0] cand_count,
+  output logic [1:0]             slot_en,
+  output logic [1:0][7:0]        slot_base,
+  output logic [1:0]             clear_slot,
+  output logic [1:0]             clear_half,
+  output logic [1:0]             clear_half_sel
+);
+
+  function automatic logic within_one(input logic [7:0] a, input logic [7:0] b);
+    logic [8:0] wide_a;
+    logic [8:0] wide_b;
+    wide_a = {1'b0, a};
+    wide_b = {1'b0, b};
+    return (wide_a == wide_b) || (wide_a + 9'd1 == wide_b) || (wide_b + 9'd1 == wide_a);
+  endfunction
+
+  // MASK CHECK
+  logic masked;
+  logic accept;
+
+  assign masked = mask_en && (insert_bin >= mask_low) && (insert_bin <= mask_high);
+  assign accept = insert && !masked;
+
+  // INSERT POSITION
+  // The list is sorted by (count, lower bin), so the ranks that stay above the new entry form a prefix.
+  logic [NCAND-1:0] holds_bin;
+  logic [NCAND-1:0] stays_above;
+  logic [NCAND-1:0] left_above;     // the bin's old place is above this rank
+  logic [NCAND-1:0] takes_new;
+  logic [NCAND-1:0] shifts_down;
+
+  always_comb begin
+    for (int k = 0; k < NCAND; k++) begin
+      holds_bin[k] = (cand_count[k] != 16'd0) && (cand_bin[k] == insert_bin);
+      stays_above[k] = (cand_count[k] > insert_count) || ((cand_count[k] == insert_count) && (cand_bin[k] < insert_bin));
+    end
+  end
+
+  always_comb begin
+    left_above[0] = 1'b0;
+    takes_new[0] = !stays_above[0];
+    shifts_down[0] = 1'b0;
+    for (int k = 1; k < NCAND; k++) begin
+      left_above[k] = left_above[k-1] || holds_bin[k-1];
+      takes_new[k] = !stays_above[k] && stays_above[k-1];
+      shifts_down[k] = !stays_above[k] && !stays_above[k-1] && !left_above[k];
+    end
+  end
+
+  // NEXT LIST
+  logic [NCAND-1:0][7:0]  next_bin;
+  logic [NCAND-1:0][15:0] next_count;
+
+  always_comb begin
+    next_bin[0] = takes_new[0] ? insert_bin : cand_bin[0];
+    next_count[0] = takes_new[0] ? insert_count : cand_count[0];
+    for (int k = 1; k < NCAND; k++) begin
+      if (takes_new[k]) begin
+        next_bin[k] = insert_bin;
+        next_count[k] = insert_count;
+      end
+      else if (shifts_down[k]) begin
+        next_bin[k] = cand_bin[k-1];
+        next_count[k] = cand_count[k-1];
+      end
+      else begin
+        next_bin[k] = cand_bin[k];
+        next_count[k] = cand_count[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_bin <= '0;
+      cand_count <= '0;
+    end
+    else if (clear) begin
+      cand_bin <= '0;
+      cand_count <= '0;
+    end
+    else if (accept) begin
+      cand_bin <= next_bin;
+      cand_count <= next_count;
+    end
+  end
+
+  // TARGETS
+  logic [NCAND-1:0][7:0] capped_bin;
+  logic                  first_valid;
+  logic [7:0]            first_target;
+  logic                  second_valid;
+  logic [7:0]            second_target;
+
+  always_comb begin
+    for (int k = 0; k < NCAND; k++) begin
+      capped_bin[k] = (cand_bin[k] == 8'd255) ? 8'd254 : cand_bin[k];
+    end
+  end
+
+  assign first_valid = cand_count[0] != 16'd0;
+  assign first_target = capped_bin[0];
+
+  always_comb begin
+    second_valid = 1'b0;
+    second_target = 8'd0;
+    for (int k = NCAND - 1; k >= 1; k--) begin
+      if ((cand_count[k] != 16'd0) && !within_one(capped_bin[k], first_target)) begin
+        second_valid = 1'b1;
+        second_target = capped_bin[k];
+      end
+    end
+  end
+
+  // SLOT ASSIGNMENT
+  // With the first target unassigned, both slots remain for the second one and slot 0 is tried first.
+  logic       first_near0;
+  logic       first_near1;
+  logic       second_near0;
+  logic       second_near1;
+  logic [1:0] first_kept;
+  logic [1:0] second_kept;
+  logic [1:0] kept;
+  logic       first_free;
+  logic       second_free;
+  logic [1:0] first_placed;
+  logic [1:0] second_placed;
+
+  assign first_near0 = first_valid && slot_en[0] && within_one(slot_base[0], first_target);
+  assign first_near1 = first_valid && slot_en[1] && within_one(slot_base[1], first_target);
+  assign first_kept[0] = first_near0;
+  assign first_kept[1] = first_near1 && !first_near0;
+
+  assign second_near0 = second_valid && slot_en[0] && within_one(slot_base[0], second_target);
+  assign second_near1 = second_valid && slot_en[1] && within_one(slot_base[1], second_target);
+  assign second_kept[0] = second_near0 && !first_kept[0];
+  assign second_kept[1] = second_near1 && !first_kept[1] && !second_kept[0];
+
+  assign kept = first_kept | second_kept;
+
+  assign first_free = first_valid && (first_kept == 2'b00);
+  assign second_free = second_valid && (second_kept == 2'b00);
+  assign first_placed[0] = first_free && !kept[0];
+  assign first_placed[1] = first_free && kept[0] && !kept[1];
+  assign second_placed[0] = second_free && !kept[0] && !first_placed[0];
+  assign second_placed[1] = second_free && !kept[1] && !first_placed[1] && !second_placed[0];
+
+  // NEXT SLOTS
+  logic [1:0]      next_slot_en;
+  logic [1:0][7:0] next_slot_base;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      next_slot_en[s] = kept[s] || first_placed[s] || second_placed[s];
+      if (first_kept[s] || first_placed[s]) begin
+        next_slot_base[s] = first_target;
+      end
+      else if (second_kept[s] || second_placed[s]) begin
+        next_slot_base[s] = second_target;
+      end
+      else begin
+        next_slot_base[s] = 8'd255;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_en <= 2'b00;
+      slot_base <= {8'd255, 8'd255};
+    end
+    else if (clear) begin
+      slot_en <= 2'b00;
+      slot_base <= {8'd255, 8'd255};
+    end
+    else if (retarget) begin
+      slot_en <= next_slot_en;
+      slot_base <= next_slot_base;
+    end
+  end
+
+  // VALID-BIT CLEARS
+  // A slot that slides by one keeps the shared coarse bin. The departing bin has the parity of
+  // the lower of the old and new bases, which selects the half to clear.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      clear_slot[s] = retarget && !kept[s];
+      clear_half[s] = retarget && kept[s] && (next_slot_base[s] != slot_base[s]);
+      clear_half_sel[s] = (next_slot_base[s] < slot_base[s]) ? next_slot_base[s][0] : slot_base[s][0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,328 @@
+// Frame record stream, end-of-frame clears and coarse read-back.
+module nw_readout #(
+  parameter int NCAND = 4
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  input  logic                             readout_start,
+  input  logic [2:0]                       frame_state,
+  input  logic [15:0]                      frame_number,
+  input  logic [15:0]                      shots,
+
+  input  logic [3:0][3:0][NCAND-1:0][7:0]  cand_bin,       // [bank][zsel][rank]
+  input  logic [3:0][3:0][NCAND-1:0][15:0] cand_count,
+  input  logic [3:0][3:0][1:0][7:0]        slot_base,      // [bank][zsel][slot]
+  input  logic [3:0][63:0]                 fine_rd_data,
+  input  logic [3:0]                       coarse_clear_busy,
+  output logic                             coarse_clear,
+  output logic                             state_clear,
+  output logic [3:0]                       fine_rd_en,
+  output logic [6:0]                       fine_rd_pair,
+
+  input  logic                             rb_start,
+  input  logic [3:0]                       rb_zone,
+  input  logic [7:0]                       rb_bin,
+  output logic [3:0]                       rb_req,
+  output logic [8:0]                       rb_addr,
+  input  logic [3:0]                       rb_done,
+  input  logic [3:0][31:0]                 rb_data,
+  output logic                             rb_ack,
+  output logic [15:0]                      rb_count,
+
+  output logic [63:0]                      dsp_data,
+  output logic                             dsp_valid,
+  output logic                             dsp_last,
+  input  logic                             dsp_ready,
+
+  output logic                             readout_done,
+  output logic                             frame_done
+);
+
+  localparam int CAND_BEATS = 6 * NCAND;
+  localparam int CAND_BITS = 16 * NCAND * 24;
+
+  localparam logic [1:0] PHASE_HEADER = 2'd0;
+  localparam logic [1:0] PHASE_CAND   = 2'd1;
+  localparam logic [1:0] PHASE_BASE   = 2'd2;
+  localparam logic [1:0] PHASE_FINE   = 2'd3;
+
+  localparam logic [2:0] FRAME_CLEARING = 3'd0;
+  localparam logic [2:0] FRAME_READOUT  = 3'd4;
+
+  // Beats issued and not yet taken. Four fit in the output register and the skid buffer.
+  localparam logic [2:0] CREDITS = 3'd4;
+
+  logic        start_pending;
+  logic        active;
+  logic        stream_done;
+  logic        clear_busy_q;
+  logic [1:0]  phase;
+  logic [8:0]  index;
+  logic        issue;
+  logic        issue_last;
+  logic [2:0]  outstanding;
+  logic        taken;
+  logic        begin_stream;
+
+  logic        s1_valid;
+  logic        s1_last;
+  logic [1:0]  s1_phase;
+  logic [8:0]  s1_index;
+  logic        s2_valid;
+  logic        s2_last;
+  logic [1:0]  s2_phase;
+  logic [8:0]  s2_index;
+  logic [63:0] beat_value;
+
+  logic [CAND_BITS-1:0] cand_string;
+  logic [255:0]         base_string;
+  logic [63:0]          header_beat;
+
+  logic [2:0][63:0] skid_data;
+  logic [2:0]       skid_last;
+  logic [1:0]       skid_head;
+  logic [1:0]       skid_tail;
+  logic [1:0]       skid_count;
+  logic             load_output;
+  logic             skid_pop;
+  logic             skid_push;
+
+  logic        rb_pending;
+  logic        rb_outstanding;
+  logic        rb_stale;
+  logic [1:0]  rb_bank;
+  logic        rb_half;
+  logic        rb_allowed;
+  logic [31:0] rb_word;
+
+  // RECORD STRINGS
+  for (genvar z = 0; z < 16; z++) begin : g_zone
+    for (genvar r = 0; r < NCAND; r++) begin : g_rank
+      assign cand_string[(z * NCAND + r) * 24 +: 24] = {cand_count[z % 4][z / 4][r], cand_bin[z % 4][z / 4][r]};
+    end
+    assign base_string[z * 16 +: 16] = {slot_base[z % 4][z / 4][1], slot_base[z % 4][z / 4][0]};
+  end
+
+  assign header_beat = {16'h4E48, 8'(NCAND), 8'h00, frame_number, shots};
+
+  // STREAM SEQUENCING
+  assign begin_stream = (readout_start || start_pending) && !rb_outstanding;
+  assign taken = dsp_valid && dsp_ready;
+  assign issue = active && outstanding < CREDITS;
+  assign issue_last = phase == PHASE_FINE && index == 9'd511;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      active <= 1'b0;
+      phase <= PHASE_HEADER;
+      index <= 9'd0;
+      coarse_clear <= 1'b0;
+    end else begin
+      coarse_clear <= begin_stream;
+      if (begin_stream) begin
+        start_pending <= 1'b0;
+        active <= 1'b1;
+        phase <= PHASE_HEADER;
+        index <= 9'd0;
+      end else begin
+        if (readout_start) begin
+          start_pending <= 1'b1;
+        end
+        if (issue) begin
+          index <= index + 9'd1;
+          case (phase)
+            PHASE_HEADER: begin
+              phase <= PHASE_CAND;
+              index <= 9'd0;
+            end
+            PHASE_CAND: begin
+              if (index == 9'(CAND_BEATS - 1)) begin
+                phase <= PHASE_BASE;
+                index <= 9'd0;
+              end
+            end
+            PHASE_BASE: begin
+              if (index == 9'd3) begin
+                phase <= PHASE_FINE;
+                index <= 9'd0;
+              end
+            end
+            default: begin
+              if (issue_last) begin
+                active <= 1'b0;
+              end
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= 3'd0;
+    end else begin
+      outstanding <= outstanding + {2'd0, issue} - {2'd0, taken};
+    end
+  end
+
+  // FINE READS
+  // Driven from flops through a few gates, because the banks take them straight to the SRAM address pins.
+  assign fine_rd_en = issue && phase == PHASE_FINE ? 4'b0001 << index[8:7] : 4'b0000;
+
+  assign fine_rd_pair = index[6:0];
+
+  // BEAT PIPELINE
+  // A bank returns fine data two cycles after fine_rd_en, from its own capture flops, so every
+  // beat is formed in stage 2 and goes straight into the output register or the skid buffer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_last <= 1'b0;
+      s1_phase <= PHASE_HEADER;
+      s1_index <= 9'd0;
+      s2_valid <= 1'b0;
+      s2_last <= 1'b0;
+      s2_phase <= PHASE_HEADER;
+      s2_index <= 9'd0;
+    end else begin
+      s1_valid <= issue;
+      s1_last <= issue && issue_last;
+      if (issue) begin
+        s1_phase <= phase;
+        s1_index <= index;
+      end
+      s2_valid <= s1_valid;
+      s2_last <= s1_last;
+      if (s1_valid) begin
+        s2_phase <= s1_phase;
+        s2_index <= s1_index;
+      end
+    end
+  end
+
+  always_comb begin
+    case (s2_phase)
+      PHASE_HEADER: beat_value = header_beat;
+      PHASE_CAND:   beat_value = cand_string[64 * s2_index +: 64];
+      PHASE_BASE:   beat_value = base_string[64 * s2_index[1:0] +: 64];
+      default:      beat_value = fine_rd_data[s2_index[8:7]];
+    endcase
+  end
+
+  // OUTPUT REGISTER AND SKID BUFFER
+  // The skid buffer is never full when a beat arrives, because issue is limited by the credit count.
+  assign load_output = !dsp_valid || dsp_ready;
+  assign skid_pop = load_output && skid_count != 2'd0;
+  assign skid_push = s2_valid && !(load_output && skid_count == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dsp_valid <= 1'b0;
+      dsp_last <= 1'b0;
+      dsp_data <= 64'd0;
+    end else if (load_output) begin
+      if (skid_count != 2'd0) begin
+        dsp_valid <= 1'b1;
+        dsp_last <= skid_last[skid_head];
+        dsp_data <= skid_data[skid_head];
+      end else if (s2_valid) begin
+        dsp_valid <= 1'b1;
+        dsp_last <= s2_last;
+        dsp_data <= beat_value;
+      end else begin
+        dsp_valid <= 1'b0;
+        dsp_last <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+      skid_last <= 3'd0;
+      skid_head <= 2'd0;
+      skid_tail <= 2'd0;
+      skid_count <= 2'd0;
+    end else begin
+      if (skid_push) begin
+        skid_data[skid_tail] <= beat_value;
+        skid_last[skid_tail] <= s2_last;
+        skid_tail <= skid_tail == 2'd2 ? 2'd0 : skid_tail + 2'd1;
+      end
+      if (skid_pop) begin
+        skid_head <= skid_head == 2'd2 ? 2'd0 : skid_head + 2'd1;
+      end
+      skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+    end
+  end
+
+  // END OF FRAME
+  // The state clear is issued with the last beat in stage 2, whose fine data and valid bits are
+  // already in the bank's capture flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_clear <= 1'b0;
+      stream_done <= 1'b0;
+      clear_busy_q <= 1'b0;
+      frame_done <= 1'b0;
+      readout_done <= 1'b0;
+    end else begin
+      state_clear <= s1_last;
+      clear_busy_q <= |coarse_clear_busy;
+      frame_done <= taken && dsp_last;
+      readout_done <= 1'b0;
+      if (taken && dsp_last) begin
+        stream_done <= 1'b1;
+      end else if (stream_done && !clear_busy_q) begin
+        stream_done <= 1'b0;
+        readout_done <= 1'b1;
+      end
+    end
+  end
+
+  // COARSE READ-BACK
+  // A request waits while the block clears or streams, and a stream waits for a read in flight.
+  assign rb_allowed = frame_state != FRAME_CLEARING && frame_state != FRAME_READOUT && !readout_start && !start_pending;
+
+  assign rb_word = rb_data[rb_bank];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_pending <= 1'b0;
+      rb_outstanding <= 1'b0;
+      rb_stale <= 1'b0;
+      rb_req <= 4'd0;
+      rb_addr <= 9'd0;
+      rb_bank <= 2'd0;
+      rb_half <= 1'b0;
+      rb_ack <= 1'b0;
+      rb_count <= 16'd0;
+    end else begin
+      rb_req <= 4'd0;
+      rb_ack <= 1'b0;
+
+      if (rb_start) begin
+        rb_pending <= 1'b1;
+        rb_stale <= rb_outstanding;
+      end else if (rb_pending && !rb_outstanding && rb_allowed) begin
+        rb_pending <= 1'b0;
+        rb_outstanding <= 1'b1;
+        rb_req[rb_zone[1:0]] <= 1'b1;
+        rb_addr <= {rb_zone[3:2], rb_bin[7:1]};
+        rb_bank <= rb_zone[1:0];
+        rb_half <= rb_bin[0];
+      end
+
+      if (rb_outstanding && rb_done[rb_bank]) begin
+        rb_outstanding <= 1'b0;
+        rb_stale <= 1'b0;
+        rb_ack <= !rb_stale && !rb_start;
+        rb_count <= rb_half ? rb_word[31:16] : rb_word[15:0];
+      end
+    end
+  end
+
+endmodule
