@@ -16,8 +16,8 @@ synth floorplan place:
 	$(ORFS) $@
 
 check-floorplan: place
-	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl \
-		$(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(FLOW_VARIANT)/3_place.odb flow/config.mk
+	PLACED_ODB=$(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(FLOW_VARIANT)/3_place.odb FLOW_CONFIG=flow/config.mk \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # Any other ORFS target, for example flow-clean_floorplan or flow-do-3_3_place_gp
 flow-%:

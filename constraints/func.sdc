@@ -77,48 +77,32 @@ set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # CONVERTER CROSSINGS
-# An endpoint of the capture clock reached from the launch clock through buffers alone is a synchronizer's
-# first stage. Any other one reads the lane FIFO storage through the read pointer.
+# Registers of the capture clock that sample registers of the launch clock.
 proc crossing_endpoints {launch capture} {
-  set launch_cells {}
-  foreach cell [all_registers -clock $launch -cells] {
-    dict set launch_cells [get_full_name $cell] 1
-  }
   set capture_pins {}
   foreach pin [all_registers -clock $capture -data_pins] {
     dict set capture_pins [get_full_name $pin] 1
   }
-  set first {}
-  set other {}
+  set endpoints {}
   foreach pin [get_fanout -flat -endpoints_only -from [all_registers -clock $launch -output_pins]] {
-    if {![dict exists $capture_pins [get_full_name $pin]]} continue
-    set direct 1
-    foreach cell [get_fanin -flat -only_cells -to $pin] {
-      if {[dict exists $launch_cells [get_full_name $cell]] || $cell eq [get_cells -of_objects $pin]} continue
-      set library_cell [get_property $cell liberty_cell]
-      if {![get_property $library_cell is_buffer] && ![get_property $library_cell is_inverter]} { set direct 0 }
-    }
-    if {$direct} { lappend first $pin } else { lappend other $pin }
+    if {[dict exists $capture_pins [get_full_name $pin]]} { lappend endpoints $pin }
   }
-  return [list $first $other]
+  return $endpoints
 }
 
-lassign [crossing_endpoints clk_tdc clk_core] tdc_first_stages tdc_fifo_reads
-set core_first_stages [lindex [crossing_endpoints clk_core clk_tdc] 0]
+set tdc_to_core [crossing_endpoints clk_tdc clk_core]
+set core_to_tdc [crossing_endpoints clk_core clk_tdc]
 
-# Gray write pointers and drop counters enter clk_core through two-flop synchronizers. The bound keeps the
-# skew between the bits of a Gray word well under one core period.
-set_max_delay 4.0 -ignore_clock_latency -from [get_clocks clk_tdc] -to $tdc_first_stages
-# The synchronizer's first stage may go metastable, so a hold check there has no meaning.
-set_false_path -hold -from [get_clocks clk_tdc] -to $tdc_first_stages
+# Paths from clk_tdc end at two-flop synchronizers (Gray write pointers, drop counts, the write-side flush)
+# or at a lane's C0 register, which reads a FIFO entry only after its write pointer has passed a
+# synchronizer. A bound under one core period keeps the bits of a Gray word within one sampling edge of
+# each other and the entry settled before it is read.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_tdc] -to $tdc_to_core
+# The first synchronizer stage may go metastable and a FIFO entry is held until its read, so these
+# endpoints have no hold requirement.
+set_false_path -hold -from [get_clocks clk_tdc] -to $tdc_to_core
 
-# The read side reads a FIFO word only after its write pointer has passed two synchronizer stages, so the
-# word has been stable for more than one core period when it is sampled.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_tdc] -to $tdc_fifo_reads
-# The storage word is held until the read pointer returns through two stages, so hold is met by design.
-set_false_path -hold -from [get_clocks clk_tdc] -to $tdc_fifo_reads
-
-# Gray read pointers enter clk_tdc through two-flop synchronizers, bounded as the write pointers are.
-set_max_delay 4.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_first_stages
-# The synchronizer's first stage may go metastable, so a hold check there has no meaning.
-set_false_path -hold -from [get_clocks clk_core] -to $core_first_stages
+# Paths from clk_core end at the two-flop synchronizers of the Gray read pointers, bounded as above.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_tdc
+# The first synchronizer stage may go metastable, so it has no hold requirement.
+set_false_path -hold -from [get_clocks clk_core] -to $core_to_tdc

@@ -19,7 +19,7 @@ First review
      - With forwarding only from C5, two updates of one bin whose reads are two or three cycles apart lose a count (5 + 2 reads as 6).
      - serious
      - Forwarding from C5 and two history registers (C6, C7), youngest first, in the coarse and fine pipelines.
-     - bench ``test=forward``
+     - bench ``test=forwarding``
    * - R2
      - With one valid bit per word and half-word writes, a single hit after a lazy clear leaves stale data in the other half.
      - serious
@@ -112,7 +112,7 @@ Second review
      - The C2 hold at each shot boundary made the first counts of a shot land about nine cycles after their FIFO read.
      - serious
      - Lanes pop nothing for three cycles after a token, so new-shot entries reach C2 as the bases apply; FIFOs of 16 entries absorb the stop.
-     - RTL assertion in ``narwhal_hst``; bench ``test=workload``
+     - RTL assertion in ``narwhal_hst``, checked in every bench run; ``test=workload`` and ``test=shots``
    * - S4
      - A core reset swallows a pending coarse read-back, whose busy bit then stays set.
      - serious

@@ -103,7 +103,7 @@ Each lane FIFO holds 16 entries. A timestamp that finds its FIFO full is dropped
 Shot markers
 ------------
 
-``tdc_shot`` is sampled with the lanes. A marker is stored in each lane's FIFO, in the same entry as that lane's timestamp of the same cycle, or in an entry of its own when the lane is idle. A timestamp that arrives in the same cycle as the marker belongs to the new shot. When a lane's FIFO is full the marker is kept and written into the first free entry, ahead of any later timestamp, so a marker is never lost.
+``tdc_shot`` is sampled with the lanes. A marker is stored in each lane's FIFO, in the same entry as that lane's timestamp of the same cycle, or in an entry of its own when the lane is idle. A timestamp that arrives in the same cycle as the marker belongs to the new shot. When a lane's FIFO is full the marker is kept and written into the first free entry, ahead of any later timestamp. One marker can wait in this way, so a marker is lost only if the lane's FIFO stays full from one marker to the next (at least 64 ``clk_tdc`` cycles without a single read), which a bank conflict alone cannot cause.
 
 The core reads the four lanes in step at each marker. A lane that has read its marker reads nothing more until all four lanes have read theirs. This keeps every bank's updates in shot order, so the fine windows of each shot are a fixed function of the timestamps of the shots before it. Markers are consumed in this way at all times. Only while a frame is open does a marker count as a shot (``SHOTS``) and retarget the fine windows.
 

@@ -56,6 +56,21 @@ module nw_async_fifo #(
   );
 
   // WRITE POINTER AND FULL FLAG
+  // After a write-side reset the read side is flushed a few clk_rd cycles
+  // later, so the synchronized read pointer may still be the old one. It is
+  // taken as zero, the value after the flush, until the settle count ends.
+  logic [2:0]    wr_settle;
+  logic [ADDR:0] rd_gray_seen;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_settle <= '0;
+    end else if (wr_settle != 3'd7) begin
+      wr_settle <= wr_settle + 3'd1;
+    end
+  end
+
+  assign rd_gray_seen = (wr_settle == 3'd7) ? rd_gray_sync : '0;
   assign write = wr_en & ~wr_full;
   assign wr_bin_next = wr_bin + {{ADDR{1'b0}}, write};
   assign wr_gray_next = (wr_bin_next >> 1) ^ wr_bin_next;
@@ -68,7 +83,7 @@ module nw_async_fifo #(
     end else begin
       wr_bin <= wr_bin_next;
       wr_gray <= wr_gray_next;
-      wr_full <= wr_gray_next == {~rd_gray_sync[ADDR:ADDR-1], rd_gray_sync[ADDR-2:0]};
+      wr_full <= wr_gray_next == {~rd_gray_seen[ADDR:ADDR-1], rd_gray_seen[ADDR-2:0]};
     end
   end
 

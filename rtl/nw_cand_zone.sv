@@ -21,12 +21,11 @@ module nw_cand_zone #(
   output logic [1:0]             clear_half_sel
 );
 
+  // bins differ by at most one, compared in nine bits
   function automatic logic within_one(input logic [7:0] a, input logic [7:0] b);
-    logic [8:0] wide_a;
-    logic [8:0] wide_b;
-    wide_a = {1'b0, a};
-    wide_b = {1'b0, b};
-    return (wide_a == wide_b) || (wide_a + 9'd1 == wide_b) || (wide_b + 9'd1 == wide_a);
+    logic [8:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return (difference[8:1] == 8'd0) || (difference == 9'h1FF);
   endfunction
 
   // MASK CHECK
@@ -37,7 +36,8 @@ module nw_cand_zone #(
   assign accept = insert && !masked;
 
   // INSERT POSITION
-  // The list is sorted by (count, lower bin), so the ranks that stay above the new entry form a prefix.
+  // The rank key is the count, then the lower bin. The list is sorted by key, so the ranks that
+  // stay above the new entry form a prefix.
   logic [NCAND-1:0] holds_bin;
   logic [NCAND-1:0] stays_above;
   logic [NCAND-1:0] left_above;     // the bin's old place is above this rank
@@ -47,7 +47,7 @@ module nw_cand_zone #(
   always_comb begin
     for (int k = 0; k < NCAND; k++) begin
       holds_bin[k] = (cand_count[k] != 16'd0) && (cand_bin[k] == insert_bin);
-      stays_above[k] = (cand_count[k] > insert_count) || ((cand_count[k] == insert_count) && (cand_bin[k] < insert_bin));
+      stays_above[k] = {cand_count[k], ~cand_bin[k]} > {insert_count, ~insert_bin};
     end
   end
 
@@ -195,13 +195,14 @@ module nw_cand_zone #(
   end
 
   // VALID-BIT CLEARS
-  // A slot that slides by one keeps the shared coarse bin. The departing bin has the parity of
-  // the lower of the old and new bases, which selects the half to clear.
+  // A kept slot moves by one bin at most, so a change of bit 0 means a slide. The departing bin
+  // has the parity of the lower of the two bases, and the lower one is even exactly when both
+  // bases share bits 7:1.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       clear_slot[s] = retarget && !kept[s];
-      clear_half[s] = retarget && kept[s] && (next_slot_base[s] != slot_base[s]);
-      clear_half_sel[s] = (next_slot_base[s] < slot_base[s]) ? next_slot_base[s][0] : slot_base[s][0];
+      clear_half[s] = retarget && kept[s] && (next_slot_base[s][0] != slot_base[s][0]);
+      clear_half_sel[s] = (next_slot_base[s][7:1] != slot_base[s][7:1]);
     end
   end
 

@@ -184,13 +184,34 @@ module nw_fine_update (
   end
 
   // VALID BITS
-  // Word address {zone index, slot, half, fine[4:1]}; a clear wins over a set in the same cycle.
-  logic [255:0] word_clear;
-  logic [255:0] word_set;
+  // The retarget clears are applied one cycle after the new bases. No valid bit is read or written
+  // in that cycle, because the entries behind the token are still held in C2.
+  logic [3:0][1:0] pending_clear_slot;
+  logic [3:0][1:0] pending_clear_half;
+  logic [3:0][1:0] pending_clear_half_sel;
+  logic            clear_pending;
+  logic [255:0]    word_clear;
+  logic [255:0]    word_set;
 
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_clear_slot <= '0;
+      pending_clear_half <= '0;
+      pending_clear_half_sel <= '0;
+      clear_pending <= 1'b0;
+    end
+    else begin
+      pending_clear_slot <= clear_slot;
+      pending_clear_half <= clear_half;
+      pending_clear_half_sel <= clear_half_sel;
+      clear_pending <= retarget;
+    end
+  end
+
+  // word address {zone index, slot, half, fine[4:1]}; a clear wins over a set
   always_comb begin
     for (int k = 0; k < 256; k++) begin
-      word_clear[k] = state_clear || clear_slot[k[7:6]][k[5]] || (clear_half[k[7:6]][k[5]] && (clear_half_sel[k[7:6]][k[5]] == k[4]));
+      word_clear[k] = state_clear || pending_clear_slot[k[7:6]][k[5]] || (pending_clear_half[k[7:6]][k[5]] && (pending_clear_half_sel[k[7:6]][k[5]] == k[4]));
       word_set[k] = c5_valid && (c5_addr == k[7:0]);
     end
   end
@@ -209,6 +230,6 @@ module nw_fine_update (
   assign readout_data = {(c4_odd_valid ? rd_capture_odd : 32'd0), (c4_word_valid ? rd_capture : 32'd0)};
 
   // STATUS
-  assign active = c3_valid || c4_valid || c5_valid || c6_valid || c3_readout || c4_readout;
+  assign active = c3_valid || c4_valid || c5_valid || c6_valid || c3_readout || c4_readout || clear_pending;
 
 endmodule
