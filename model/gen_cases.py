@@ -50,6 +50,7 @@ class Builder:
         self.rng = random.Random(seed)
         self.cursor = 0
         self.last = 0
+        self.checks = []
 
     # events
 
@@ -148,6 +149,27 @@ class Builder:
                                                                          cycles[-1]))
         return None
 
+    def spread(self, cycles, items, lanes=(0, 1, 2, 3)):
+        # Each cycle takes the oldest pending words of different banks, so the lanes never meet on a bank.
+        pending = list(items)
+        for cycle in cycles:
+            banks = set()
+            for lane in lanes:
+                if self.sc.busy(cycle, lane):
+                    continue
+                for index, (zone, time) in enumerate(pending):
+                    if zone & 3 not in banks:
+                        self.word(cycle, lane, zone, time)
+                        banks.add(zone & 3)
+                        del pending[index]
+                        break
+            if not pending:
+                return cycle
+        if pending:
+            raise GenError("%s: %d words did not fit in cycles %d to %d" % (self.sc.name, len(pending), cycles[0],
+                                                                         cycles[-1]))
+        return None
+
     def profile(self, zone, bins, fine_spread=32):
         items = []
         for coarse, count in bins.items():
@@ -169,6 +191,8 @@ def merge(builder, ncand):
     scenario = builder.sc
     runs = {variant: nw.Model(ncand).run(scenario, variant) for variant in ("L", "D")}
     land, drop = runs["L"], runs["D"]
+    for check in builder.checks:
+        check(land)
     if len(land.records) != len(drop.records):
         raise GenError("%s: variants stream %d and %d records" % (scenario.name, len(land.records), len(drop.records)))
     records = []
@@ -230,7 +254,7 @@ def encode(name, event, land, drop):
             low, high = min(land["value"], drop["value"]), max(land["value"], drop["value"])
         b, c = signed(low), signed(high)
     elif kind in ("tdc_release", "core_release", "cfg_release"):
-        a = int(bool(args.get("start")))
+        a = int(bool(args.get("start"))) | (args.get("phase", 0) << 1)
     elif kind == "core_assert":
         if land["abandon"] != drop["abandon"] or land["taken"] != drop["taken"]:
             raise GenError("%s: stream abandonment differs between variants" % name)
@@ -311,6 +335,96 @@ def idle_traffic(b, first, last, count, zones=range(16)):
         lane = b.rng.randrange(4)
         if not b.sc.busy(cycle, lane):
             b.word(cycle, lane, b.rng.choice(list(zones)), b.rng.randrange(8192))
+
+
+# COVERAGE CHECKS
+
+WINDOW_ITEMS = ("first kept in slot 0", "first kept in slot 1", "first placed in slot 0", "first placed in slot 1",
+                "second kept in slot 0", "second kept in slot 1", "second placed in slot 0",
+                "second placed in slot 1", "slot 0 slide up", "slot 0 slide down", "slot 1 slide up",
+                "slot 1 slide down", "slot 0 move", "slot 1 move", "no second", "trading leads", "best 0",
+                "best 247", "best 255", "second 255 rank 1", "second 255 rank 2", "second 255 rank 3",
+                "second 247 rank 1", "second 247 rank 2", "second 247 rank 3")
+
+
+def window_events(entry):
+    old, new, held = entry["bases"], entry["new"], entry["bins"]
+    placed = set()
+    for role, target in (("first", entry["first"]), ("second", entry["second"])):
+        if target is None:
+            continue
+        slot = new.index(target)
+        kept = old[slot] is not None and abs(old[slot] - target) <= 1
+        placed.add("%s %s in slot %d" % (role, "kept" if kept else "placed", slot))
+    final = set()
+    candidates = entry["candidates"]
+    if entry["first"] is not None:
+        final.add("best %d" % candidates[0][0])
+        if entry["second"] is None and len(candidates) > 1:
+            final.add("no second")
+        if "first kept in slot 1" in placed and "second kept in slot 0" in placed and new == old:
+            final.add("trading leads")
+    if entry["second"] is not None:
+        rank = [min(index, 254) for index, _ in candidates].index(entry["second"], 1)
+        final.add("second %d rank %d" % (candidates[rank][0], rank))
+    arrivals = []
+    for slot in range(2):
+        if old[slot] is None or new[slot] is None:
+            continue
+        step = new[slot] - old[slot]
+        if step == 1 and {old[slot], old[slot] + 1} <= held[slot]:
+            arrivals.append((slot, {new[slot] + 1}, "slot %d slide up" % slot))
+        elif step == -1 and {old[slot], old[slot] + 1} <= held[slot]:
+            arrivals.append((slot, {new[slot]}, "slot %d slide down" % slot))
+        elif abs(step) >= 2 and held[slot]:
+            arrivals.append((slot, {new[slot], new[slot] + 1}, "slot %d move" % slot))
+    return placed, final, arrivals
+
+
+def check_window_coverage(frames, items=WINDOW_ITEMS):
+    # The record shows only the state at frame end, so an item counts only while its evidence lasts until then:
+    # targets of the last marker, and slides or moves of a slot that stays put and whose arriving bins are hit.
+    def check(model):
+        seen = {zone: set() for zone in range(nw.ZONES)}
+        history = {}
+        for entry in model.journal:
+            if entry["frame"] in frames:
+                history.setdefault((entry["frame"], entry["zone"]), []).append(entry)
+        for (_, zone), entries in history.items():
+            close = entries[-1]
+            if close["kind"] != "close":
+                continue
+            retargets = entries[:-1]
+            for index, entry in enumerate(retargets):
+                placed, final, arrivals = window_events(entry)
+                seen[zone] |= placed
+                later = retargets[index + 1:]
+                if not later:
+                    seen[zone] |= final
+                for slot, bins, name in arrivals:
+                    if all(step["new"][slot] == entry["new"][slot] for step in later) and bins <= close["bins"][slot]:
+                        seen[zone].add(name)
+        for zone in range(nw.ZONES):
+            missing = [item for item in items if item not in seen[zone]]
+            if missing:
+                raise GenError("window coverage: zone %d lacks %s" % (zone, ", ".join(missing)))
+    return check
+
+
+def check_mask_sensitivity(frames):
+    # Flipping any bit of LOW, HIGH or the enable of any zone must change that zone's candidate list.
+    def check(model):
+        for entry in model.journal:
+            if entry["kind"] != "close" or entry["frame"] not in frames:
+                continue
+            low, high, enable = entry["mask"]
+            flips = [((low ^ (1 << bit)), high, enable) for bit in range(8)]
+            flips += [(low, (high ^ (1 << bit)), enable) for bit in range(8)] + [(low, high, enable ^ 1)]
+            for flipped in flips:
+                if nw.candidate_list(entry["counts"], flipped) == entry["candidates"]:
+                    raise GenError("mask sensitivity: frame %d zone %d mask %r hides %r" % (
+                        entry["frame"], entry["zone"], entry["mask"], flipped))
+    return check
 
 
 # RUN: workload
@@ -421,8 +535,169 @@ def run_windows():
     t = b.ev(start + 320 + READOUT_GAP, "wait_frames")
     t = b.read(t, nw.STATUS)
     t = b.read(t, nw.IRQ_STATUS)
-    b.counters(t)
+    t = b.counters(t)
+
+    # frames 4 to 17: every zone runs every slot script once, in a different order in every zone
+    scripts = SLOT_SCRIPTS
+    for frame in range(len(scripts)):
+        plans = [scripts[(frame + zone) % len(scripts)](zone) for zone in range(nw.ZONES)]
+        depth = max(len(plan) for plan in plans)
+        shots = [[] for _ in range(depth)]
+        for plan in plans:
+            for index, items in enumerate(plan):
+                shots[depth - len(plan) + index] += items
+        start = t + 40
+        bounds = [start + 3]
+        for items in shots:
+            bounds.append(bounds[-1] + max(70, len(items) // 3 + 12))
+        b.start(start)
+        for mark in bounds[1:-1]:
+            b.marker(mark)
+        for index, items in enumerate(shots):
+            b.spread(range(bounds[index], bounds[index + 1]), b.shuffled(items))
+        end = bounds[-1] + nw.GUARD_END + 1
+        b.end(end)
+        t = b.ev(end + READOUT_GAP, "wait_frames")
+        t = b.reads(t, [nw.SHOTS, nw.FRAMES, nw.LANDED])
+    t = b.counters(t)
+    b.checks.append(check_window_coverage(set(range(4, 4 + len(scripts)))))
     return b
+
+
+def zone_hits(zone, coarse, fines):
+    return [(zone, tm(coarse, (fine + 2 * zone) % 32)) for fine in fines]
+
+
+def zone_spread(zone, coarse, count):
+    return zone_hits(zone, coarse, [(5 * k + 11) % 32 for k in range(count)])
+
+
+def zone_bins(zone, count, spacing=50):
+    # Bins are far apart and differ from zone to zone, so that every base bit takes both values.
+    first = 3 + (37 * zone) % 64
+    return [first + spacing * k for k in range(count)]
+
+
+def slides_out_script(zone):
+    # slot 0 slides up and slot 1 slides down, then single hits on the arriving and shared bins
+    h, g = zone_bins(zone, 2, 90)
+    z = zone
+    return [
+        zone_spread(z, h, 5) + zone_spread(z, g, 4),
+        zone_hits(z, h, [2, 3]) + zone_hits(z, h + 1, [2, 3, 6, 7]) + zone_spread(z, h + 1, 8)
+        + zone_hits(z, g, [4, 5]) + zone_hits(z, g + 1, [4, 5, 8]) + zone_spread(z, g - 1, 9),
+        zone_hits(z, h + 2, [2]) + zone_hits(z, h + 1, [3]) + zone_hits(z, g - 1, [4]) + zone_hits(z, g, [5]),
+    ]
+
+
+def slides_in_script(zone):
+    # slot 0 slides down and slot 1 slides up
+    h, g = zone_bins(zone, 2, 90)
+    z = zone
+    return [
+        zone_spread(z, h, 5) + zone_spread(z, g, 4),
+        zone_hits(z, h, [2, 3]) + zone_hits(z, h + 1, [2, 3]) + zone_spread(z, h - 1, 12)
+        + zone_hits(z, g, [4, 5]) + zone_hits(z, g + 1, [4, 5]) + zone_spread(z, g + 1, 8),
+        zone_hits(z, h - 1, [2]) + zone_hits(z, h, [3]) + zone_hits(z, g + 2, [4]) + zone_hits(z, g + 1, [5]),
+    ]
+
+
+def trade_script(zone):
+    # the two returns trade the lead and both slots keep their data
+    h, g = zone_bins(zone, 2, 70)
+    z = zone
+    return [
+        zone_spread(z, h, 5) + zone_spread(z, g, 4),
+        zone_hits(z, h, [2, 3]) + zone_hits(z, h + 1, [6]) + zone_hits(z, g, [4, 5]) + zone_hits(z, g + 1, [7])
+        + zone_spread(z, g, 6),
+        zone_hits(z, h, [2]) + zone_hits(z, g, [4]) + zone_hits(z, h + 1, [7]) + zone_hits(z, g + 1, [8]),
+    ]
+
+
+def move_script(zone):
+    # slot 0 moves by two bins, so both halves are cleared, while slot 1 keeps its base
+    h, g = zone_bins(zone, 2, 80)
+    z = zone
+    return [
+        zone_spread(z, h, 5) + zone_spread(z, g, 4),
+        zone_hits(z, h, [2, 3]) + zone_hits(z, h + 1, [2, 3]) + zone_hits(z, g, [4]) + zone_spread(z, h + 2, 8),
+        zone_hits(z, h + 2, [2]) + zone_hits(z, h + 3, [3]) + zone_hits(z, g, [5]),
+    ]
+
+
+def assign_script(zone):
+    # second placed in a free slot 1, first kept in slot 1 with the second placed in slot 0, first placed in
+    # slot 1 with the second kept in slot 0
+    lone, other, third, last = zone_bins(zone, 4, 44)
+    z = zone
+    return [
+        zone_spread(z, lone, 5) + zone_spread(z, lone + 1, 3),
+        zone_hits(z, lone, [4]) + zone_hits(z, lone + 1, [5]) + zone_spread(z, other, 3),
+        zone_spread(z, other, 6) + zone_spread(z, third, 7),
+        zone_hits(z, third, [4, 20, 21]) + zone_hits(z, third + 1, [5]) + zone_spread(z, last, 12),
+        zone_hits(z, last, [7]) + zone_hits(z, last + 1, [6]) + zone_hits(z, third, [1]),
+    ]
+
+
+def lone_script(zone):
+    # every other candidate is a neighbour of the best, so slot 1 stays out of use
+    lone = zone_bins(zone, 1)[0] + 40
+    z = zone
+    return [
+        zone_spread(z, lone, 5) + zone_spread(z, lone + 1, 3) + zone_spread(z, lone - 1, 2),
+        zone_hits(z, lone, [4]) + zone_hits(z, lone + 1, [5]),
+    ]
+
+
+def edge_script(bins, hits):
+    # one placement from a list built from the given bins, then single hits in both windows
+    def script(zone):
+        first = [zone_spread(zone, coarse, count) for coarse, count in bins(zone)]
+        return [sum(first, []), sum((zone_hits(zone, coarse, [fine]) for coarse, fine in hits(zone)), [])]
+    return script
+
+
+def middle(zone):
+    return zone_bins(zone, 1)[0] + 60
+
+
+def top_slides_script(zone):
+    # slot 0 slides down onto bin 0 and slot 1 slides down from 254 to 253
+    z = zone
+    return [
+        zone_spread(z, 1, 5) + zone_spread(z, 255, 3),
+        zone_hits(z, 1, [2]) + zone_hits(z, 2, [2, 3]) + zone_hits(z, 254, [10]) + zone_hits(z, 255, [10, 11])
+        + zone_spread(z, 0, 9) + zone_spread(z, 253, 6),
+        zone_hits(z, 0, [2]) + zone_hits(z, 1, [3]) + zone_hits(z, 253, [10]) + zone_hits(z, 254, [11]),
+    ]
+
+
+def top_rise_script(zone):
+    # slot 0 slides up from 253 into bin 255 while slot 1 slides up in the middle
+    x = middle(zone)
+    z = zone
+    return [
+        zone_spread(z, 253, 5) + zone_spread(z, x, 3),
+        zone_hits(z, 253, [2, 3]) + zone_hits(z, 254, [2]) + zone_spread(z, 255, 8) + zone_hits(z, x, [4])
+        + zone_hits(z, x + 1, [4, 5]) + zone_spread(z, x + 1, 5),
+        zone_hits(z, 255, [2]) + zone_hits(z, 254, [3]) + zone_hits(z, x + 2, [4]) + zone_hits(z, x + 1, [5]),
+    ]
+
+
+SLOT_SCRIPTS = [
+    slides_out_script, slides_in_script, trade_script, move_script, assign_script, lone_script,
+    top_slides_script, top_rise_script,
+    edge_script(lambda z: [(0, 5), (255, 3)], lambda z: [(0, 2), (1, 3), (254, 10), (255, 11)]),
+    edge_script(lambda z: [(255, 5), (247, 3)], lambda z: [(254, 1), (255, 2), (247, 3), (248, 4)]),
+    edge_script(lambda z: [(247, 6), (248, 4), (246, 3), (255, 2)],
+                lambda z: [(247, 5), (248, 6), (254, 7), (255, 8)]),
+    edge_script(lambda z: [(middle(z), 6), (middle(z) + 1, 4), (255, 3), (middle(z) - 30, 2)],
+                lambda z: [(middle(z), 9), (254, 9), (255, 10)]),
+    edge_script(lambda z: [(middle(z), 6), (middle(z) - 1, 4), (247, 3), (middle(z) + 30, 2)],
+                lambda z: [(middle(z), 10), (247, 11), (248, 12)]),
+    edge_script(lambda z: [(middle(z), 6), (middle(z) + 1, 4), (middle(z) - 1, 3), (247, 2)],
+                lambda z: [(middle(z), 13), (247, 14)]),
+]
 
 
 # RUN: forwarding
@@ -590,6 +865,17 @@ def run_registers():
         t = b.read(t, nw.LANE_OFFSET + 8)
     t = b.write(t, nw.IRQ_ENABLE, 0xFFFFFFFF, 0xE)
     t = b.read(t, nw.IRQ_ENABLE)
+
+    # byte strobes of every offset and mask
+    # Each write inverts every byte under a single strobe, so exactly that byte may change.
+    targets = [(nw.LANE_OFFSET + 4 * lane, 0x2A5C + 0x0713 * lane) for lane in range(4)]
+    targets += [(nw.MASK + 4 * zone, 0x1C3A5 ^ (0x10F0F * (zone & 1)) ^ (zone * 0x1111)) for zone in range(16)]
+    for addr, value in targets:
+        t = b.write(t, addr, value)
+        for byte in range(4):
+            t = b.write(t, addr, ~value, 1 << byte)
+            value ^= 0xFF << (8 * byte)
+            t = b.read(t, addr)
 
     # read-only registers ignore writes
     read_only = [nw.ID, nw.STATUS, nw.FRAMES, nw.LANDED, nw.SHOTS, nw.DROP_FULL + 8, nw.READBACK_DATA, nw.IRQ_STATUS]
@@ -775,6 +1061,49 @@ def run_shots():
     t = b.conserve(t)
     t = b.drop_sum(t)
     t = b.read(t, nw.IRQ_STATUS)
+    t = b.irq(t)
+    for lane in (2, 3):
+        t = b.write(t, nw.LANE_OFFSET + 4 * lane, 0)
+    t = b.write(t, nw.COMMAND, 1)
+    t = b.counters(t + 10)
+
+    # frame 3: four different banks on the four lanes in every cycle, markers at the minimum spacing
+    peaks = {zone: [b.rng.randrange(256) for _ in range(3)] for zone in range(16)}
+    start = t + 40
+    end = start + 2400
+    b.start(start)
+    for mark in range(start + 12, end - 10, 64):
+        b.marker(mark)
+    for cycle in range(start + 3, end - nw.GUARD_END):
+        banks = b.rng.sample(range(4), 4)
+        for lane in range(4):
+            zone = banks[lane] | (b.rng.randrange(4) << 2)
+            b.word(cycle, lane, zone, tm(b.rng.choice(peaks[zone]), b.rng.randrange(32)))
+    b.end(end)
+    t = b.ev(end + READOUT_GAP, "wait_frames")
+    t = b.counters(t)
+
+    # frame 4: all four lanes on one bank for 16 cycles, which the FIFOs hold without any pop, then again on
+    # the next bank 80 cycles later, by when one timestamp a clk_tdc cycle has emptied them
+    start = t + 40
+    b.start(start)
+    b.marker(start + 12)
+    burst = start + 30
+    for index in range(12):
+        bank = index % 4
+        if index % 3 == 1:
+            b.marker(burst + 8)
+        for cycle in range(burst, burst + 16):
+            for lane in range(4):
+                zone = bank | (b.rng.randrange(4) << 2)
+                b.word(cycle, lane, zone, tm(b.rng.choice(peaks[zone]), b.rng.randrange(32)))
+        burst += 80
+    end = burst + nw.GUARD_END
+    b.end(end)
+    t = b.ev(end + READOUT_GAP, "wait_frames")
+    t = b.counters(t)
+    t = b.conserve(t)
+    t = b.reads(t, [nw.IRQ_STATUS])
     b.irq(t)
     return b
 
@@ -785,10 +1114,21 @@ def run_masks():
     b = Builder("masks", 53)
     t = b.init()
     b.marker(250)
+
+    # frames 1 to 3: a mask in every zone, with hits on both sides of LOW and of HIGH
+    low = [0x01, 0x02, 0x05, 0x0A, 0x13, 0x26, 0x4C, 0x98, 0x31, 0x62, 0xC4, 0x7B, 0xB6, 0x2D, 0x5A, 0xE1]
+    span = [1, 3, 6, 12, 24, 48, 90, 100, 2, 5, 30, 60, 7, 11, 40, 20]
+    single = [(0x29 * zone + 0x17) & 0xFF for zone in range(nw.ZONES)]
+    tables = [[(low[z], low[z] + span[z]) for z in range(nw.ZONES)], [(x, x) for x in single],
+              [(255 - x, 255 - x) for x in single]]
+    for table in tables:
+        t = masked_frame(b, t, table)
+    b.checks.append(check_mask_sensitivity({1, 2, 3}))
+
     masks = {1: (2, 5, 1), 2: (10, 5, 1), 3: (0, 255, 1), 5: (20, 20, 0), 6: (0, 79, 1), 7: (250, 255, 1),
              9: (0, 0, 1), 10: (128, 128, 1)}
-    for zone, (low, high, enable) in masks.items():
-        t = b.write(t, nw.MASK + 4 * zone, mask_field(low, high, enable))
+    for zone in range(nw.ZONES):
+        t = b.write(t, nw.MASK + 4 * zone, mask_field(*masks.get(zone, (0, 0, 0))))
     t = b.write(t, nw.IRQ_ENABLE, 0x08)
 
     def z(zone, bins, spread=8):
@@ -799,8 +1139,8 @@ def run_masks():
                 + z(3, {30: 3, 60: 2, 90: 1}) + z(5, {20: 3, 21: 1, 70: 1}) + z(6, {10: 6, 80: 2, 81: 1, 40: 3})
                 + z(7, {252: 2, 255: 4, 200: 1}) + z(9, {0: 5, 1: 2, 3: 1}) + z(10, {127: 2, 128: 3, 129: 2}))
 
-    # frame 1: masks, random back-pressure on the readout
-    start = 320
+    # frame 4: masks, random back-pressure on the readout
+    start = t + 40
     marks = [start + 30, start + 130, start + 230]
     b.ready(start - 10, "random", 128, 7)
     shots = [mask_shot() for _ in range(4)]
@@ -825,7 +1165,7 @@ def run_masks():
     t = b.counters(t)
     t = b.reads(t, [nw.LANE_OFFSET, nw.LANE_OFFSET + 12, nw.MASK + 4])
 
-    # frame 2: lane offsets at and beyond the ends of the range, bank conflicts, slower readout
+    # frame 5: lane offsets at and beyond the ends of the range, bank conflicts, slower readout
     offsets = [100, -50, 8191, -8192]
     start = t + 40
     b.ready(start - 10, "random", 64, 99)
@@ -853,7 +1193,7 @@ def run_masks():
     t = b.ev(end + 2400, "wait_frames")
     t = b.counters(t)
 
-    # frame 3: FIFO overflow on bank 1
+    # frame 6: FIFO overflow on bank 1 from three lanes, lane 3 idle
     for lane in range(4):
         t = b.write(t, nw.LANE_OFFSET + 4 * lane, 0)
     t = b.ready(t, "high")
@@ -863,8 +1203,8 @@ def run_masks():
     for mark in marks:
         b.marker(mark)
     b.sc.group("overflow", 100)
-    for lane in range(4):
-        for k, cycle in enumerate(range(start + 60, start + 160)):
+    for lane in range(3):
+        for k, cycle in enumerate(range(start + 60, start + 210)):
             tag = ("full", "overflow", "all") if k >= 16 else None
             b.word(cycle, lane, 13, tm(77, (cycle + lane) % 32), tag)
     b.place(range(marks[1], marks[1] + 40), [(14, tm(5, 5)), (15, tm(6, 6))], lanes=(0, 1))
@@ -879,6 +1219,31 @@ def run_masks():
     t = b.write(t, nw.IRQ_STATUS, 0x08)
     b.irq(t + 4)
     return b
+
+
+def masked_frame(b, t, table):
+    for zone, (low, high) in enumerate(table):
+        t = b.write(t, nw.MASK + 4 * zone, mask_field(low, high, 1))
+    first, second = [], []
+    for zone, (low, high) in enumerate(table):
+        bins = {low: 8, high: 7}
+        if low > 0:
+            bins[low - 1] = 3
+        if high < 255:
+            bins[high + 1] = 2
+        bins[high + 3 if high < 250 else low - 3] = 4
+        first += b.profile(zone, bins, fine_spread=6)
+        second += b.profile(zone, {low - 1 if low > 0 else high + 1: 1, high + 3 if high < 250 else low - 3: 1})
+    start = t + 40
+    mark = start + len(first) // 3 + 20
+    b.start(start)
+    b.marker(mark)
+    b.spread(range(start + 3, mark), b.shuffled(first))
+    b.spread(range(mark, mark + 60), b.shuffled(second))
+    end = mark + 60 + nw.GUARD_END + 1
+    b.end(end)
+    t = b.ev(end + READOUT_GAP, "wait_frames")
+    return b.counters(t)
 
 
 # RUN: reset_tdc
@@ -981,7 +1346,7 @@ def run_reset_core():
     t = b.write(t, nw.IRQ_STATUS, 0x10)
     t = b.ready(t, "high")
     release = t + 20
-    b.ev(release, "core_release", strict=True, start=True)
+    b.ev(release, "core_release", strict=True, start=True, phase=0)
     b.read(None, nw.READBACK_DATA)
     for cycle in range(release + 1, release + 40):
         for lane in range(4):
@@ -1014,18 +1379,54 @@ def run_reset_core():
     reset = start + 110
     b.ev(reset, "core_assert", strict=True)
     release = reset + 30
-    b.ev(release, "core_release", strict=True)
+    b.ev(release, "core_release", strict=True, phase=1)
     b.write(None, nw.COMMAND, 1)
     for cycle in range(release + 20, release + 60):
         b.word(cycle, cycle % 4, 6, tm(6, 6))
     t = b.counters(release + 100)
     t = b.reads(t + 200, [nw.STATUS, nw.DROP_IDLE])
 
-    # frame 5 after the second reset
+    # frame 5 overflows bank 1, then its stream waits at the last beat when the core is reset
     start = t + 40
     b.marker(start - 30)
-    scripted_frame(b, start, [start + 50, start + 130], [other(), other(), other()], start + 240)
-    t = b.ev(start + 240 + READOUT_GAP, "wait_frames")
+    b.sc.group("cut", 100)
+    b.start(start)
+    b.marker(start + 40)
+    b.place(range(start + 3, start + 40), b.shuffled(other()))
+    for lane in range(4):
+        for k, cycle in enumerate(range(start + 50, start + 150)):
+            tag = ("full", "cut", "all") if k >= 16 else None
+            b.word(cycle, lane, 5, tm(90 + (k & 3), (cycle + lane) % 32), tag)
+    b.marker(start + 260)
+    b.place(range(start + 260, start + 330), b.shuffled(other()))
+    end = start + 400
+    b.ready(end - 10, "credit", nw.record_beats() - 1)
+    b.end(end)
+    t = b.reads(end + READOUT_GAP, [addr for addr in COUNTER_ADDRS if addr != nw.FRAMES])
+    t = b.drop_sum(t)
+    reset = t + 20
+    b.ev(reset, "core_assert", strict=True)
+    release = reset + 30
+    t = b.ev(release, "core_release", strict=True, phase=1)
+    t = b.counters(t)
+    t = b.ready(t, "high")
+
+    # frame 6 after the third reset, with range drops on lane 0
+    start = t + 60
+    b.marker(start - 30)
+    extra = [(zone, tm(250, zone)) for zone in range(16)] + [(zone, tm(1, zone)) for zone in range(16)]
+    b.start(start)
+    marks = [start + 50, start + 130]
+    for mark in marks:
+        b.marker(mark)
+    b.place(range(start + 3, marks[0]), b.shuffled(other()))
+    b.place(range(marks[0], marks[1]), b.shuffled(other() + extra), lanes=(0, 2))
+    b.word(marks[1] + 5, 0, 4, 8191 - 8)
+    b.word(marks[1] + 6, 0, 4, 8191 - 16)
+    b.place(range(marks[1] + 8, start + 190), b.shuffled(other()))
+    end = start + 240
+    b.end(end)
+    t = b.ev(end + READOUT_GAP, "wait_frames")
     t = b.counters(t)
     t = b.write(t, nw.COMMAND, 1)
     t = b.counters(t + 10)
@@ -1234,14 +1635,11 @@ def main():
         scratch = tempfile.mkdtemp(prefix="nw_cases_")
         try:
             generate(scratch, names, args.ncand)
-            committed = args.out
-            if args.runs:
-                different = []
-                for name in names:
-                    different += [name + "/" + path for path in
-                                  compare(os.path.join(scratch, name), os.path.join(committed, name))]
-            else:
-                different = compare(scratch, committed)
+            # Only the run folders are compared, because tests/cases also holds inputs of other checks.
+            different = []
+            for name in names:
+                different += [name + "/" + path for path in
+                              compare(os.path.join(scratch, name), os.path.join(args.out, name))]
         finally:
             shutil.rmtree(scratch)
         if different:

@@ -226,8 +226,10 @@ def record_mask(zones_candidates, zones_windows, shots_masked, ncand=NCAND):
 
 
 class Histogram:
-    def __init__(self, ncand=NCAND):
+    def __init__(self, ncand=NCAND, journal=None):
         self.ncand = ncand
+        self.journal = journal
+        self.frame = 0
         self.clear()
 
     def clear(self):
@@ -238,10 +240,19 @@ class Histogram:
     def candidates(self, zone, mask):
         return candidate_list(self.counts[zone], mask, self.ncand)
 
+    def snapshot(self, kind, zone, masks, **more):
+        if self.journal is None:
+            return
+        entry = {"kind": kind, "zone": zone, "frame": self.frame, "candidates": self.candidates(zone, masks[zone]),
+                 "bases": list(self.bases[zone]), "bins": [set(data) for data in self.fine[zone]]}
+        entry.update(more)
+        self.journal.append(entry)
+
     def retarget(self, masks):
         for zone in range(ZONES):
             first, second = window_targets(self.candidates(zone, masks[zone]))
             new = assign_slots(self.bases[zone], first, second)
+            self.snapshot("retarget", zone, masks, first=first, second=second, new=list(new))
             for slot in range(2):
                 base, data = move_slot(self.bases[zone][slot], self.fine[zone][slot], new[slot])
                 self.bases[zone][slot] = base
@@ -361,7 +372,8 @@ class Model:
     def _init(self, scenario, variant):
         self.sc = scenario
         self.variant = variant
-        self.hist = Histogram(self.ncand)
+        self.journal = []
+        self.hist = Histogram(self.ncand, self.journal)
         self.counters = Counters()
         self.regs = self._reg_reset()
         self.irq_status = 0
@@ -478,12 +490,16 @@ class Model:
             masks.append((value & 0xFF, (value >> 8) & 0xFF, (value >> 16) & 1))
         self.active_masks = masks
         self.hist.clear()
+        self.hist.frame = self.frame_number
         self.frame_taint = {"candidates": set(), "windows": set(), "shots": False}
 
     def _close_frame(self, time):
         self.word_forbidden.append((time - GUARD_END, time + EDGE_MARGIN - 1, "end guard"))
         self.marker_forbidden.append((time - MARKER_GUARD, time + EDGE_MARGIN, "end"))
         record = self.hist.record(self.frame_number, self.counters.value["shots"], self.active_masks)
+        for zone in range(ZONES):
+            self.hist.snapshot("close", zone, self.active_masks, counts=list(self.hist.counts[zone]),
+                               mask=self.active_masks[zone])
         self.hist.clear()
         taint = self.frame_taint
         self.frame_taint = None
@@ -947,6 +963,9 @@ def self_test():
     _expect("targets neighbours only", window_targets([(80, 9), (81, 8), (79, 7)]), (80, None))
     _expect("targets skip neighbour", window_targets([(80, 9), (81, 8), (83, 7), (10, 6)]), (80, 83))
     _expect("targets empty", window_targets([]), (None, None))
+    _expect("targets 247 and 255", window_targets([(247, 9), (255, 8)]), (247, 254))
+    _expect("targets 255 at rank 3", window_targets([(100, 9), (101, 8), (99, 7), (255, 6)]), (100, 254))
+    _expect("targets 247 at rank 2", window_targets([(100, 9), (99, 8), (247, 7), (30, 6)]), (100, 247))
 
     _expect("first placement", assign_slots([None, None], 40, 90), [40, 90])
     _expect("strongest swapped", assign_slots([40, 90], 90, 40), [40, 90])
@@ -957,6 +976,9 @@ def self_test():
     _expect("first near slot 1", assign_slots([10, 60], 61, None), [None, 61])
     _expect("second free slot", assign_slots([10, 60], 61, 200), [200, 61])
     _expect("empty list", assign_slots([10, 60], None, None), [None, None])
+    _expect("second placed in slot 0", assign_slots([40, 90], 90, 200), [200, 90])
+    _expect("first placed in slot 1", assign_slots([40, 90], 150, 41), [41, 150])
+    _expect("first near both slots", assign_slots([40, 42], 41, 100), [41, 100])
 
     _expect("slide keeps the common bin", move_slot(40, {40: "a", 41: "b"}, 41), (41, {41: "b"}))
     _expect("slide down keeps the common bin", move_slot(40, {40: "a", 41: "b"}, 39), (39, {40: "a"}))

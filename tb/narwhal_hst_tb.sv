@@ -662,8 +662,14 @@ module narwhal_hst_tb;
           end
         end
         OP_CORE_RELEASE: begin
+          // Release after an edge on which clk_cfg rises (a[1] = 0) or falls (a[1] = 1), so that both phases of
+          // the core against the register clock are tested.
           @(posedge clk_core);
           #1;
+          if (clk_cfg == a[1]) begin
+            @(posedge clk_core);
+            #1;
+          end
           rst_core_n = 1'b1;
           @(posedge clk_core);
           @(posedge clk_core);
