@@ -3,7 +3,7 @@ Narwhal-HST interface
 
 Narwhal-HST builds the coarse and fine time-of-flight histograms of 16 zones from four converter lanes, and at frame end streams each zone's best coarse bins and its fine windows to the peak-extraction DSP. This document specifies everything that can be seen at the block's ports and registers. It is the reference for the testbench and the Python reference model, and where two requests can meet on one bin, word, zone or resource it gives the outcome or says that the order is free.
 
-The parameter ``NCAND`` is the number of candidates kept per zone. It is 4 in this release. Figures below that depend on it are given as formulas.
+The parameter ``NCAND`` is the number of candidates kept per zone. It is 3 in this release. Figures below that depend on it are given as formulas.
 
 Ports
 -----
@@ -197,7 +197,7 @@ A cycle with both pulses is handled as the end followed by the start. At frame o
 Histogram stream
 ----------------
 
-After a frame closes and drains, the block streams one frame record on ``dsp_data`` with ``dsp_valid``/``dsp_ready`` handshakes. A beat is taken in a cycle with both high. ``dsp_valid``, ``dsp_data`` and ``dsp_last`` stay unchanged while ``dsp_valid`` is high and ``dsp_ready`` low. ``dsp_last`` marks the final beat. Without back-pressure the last beat is taken at most 600 ``clk_core`` cycles after ``seq_frame_end``, and the coarse and fine histograms are clear by then. The stream has ``1 + 6*NCAND + 4 + 512`` beats (541 at ``NCAND`` = 4).
+After a frame closes and drains, the block streams one frame record on ``dsp_data`` with ``dsp_valid``/``dsp_ready`` handshakes. A beat is taken in a cycle with both high. ``dsp_valid``, ``dsp_data`` and ``dsp_last`` stay unchanged while ``dsp_valid`` is high and ``dsp_ready`` low. ``dsp_last`` marks the final beat. Without back-pressure the last beat is taken at most 600 ``clk_core`` cycles after ``seq_frame_end``, and the coarse and fine histograms are clear by then. The stream has ``1 + 6*NCAND + 4 + 512`` beats (535 at ``NCAND`` = 3).
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ Registers are 32 bits at word-aligned byte addresses. Write strobes select bytes
      - ``ID``
      - RO
      - 
-     - [31:16] 0x4E48, [15:8] ``NCAND``, [7:0] 0x01
+     - [31:16] 0x4E48, [15:8] ``NCAND``, [7:0] 0x01 (0x4E480301 at ``NCAND`` = 3)
    * - 0x004
      - ``STATUS``
      - RO

@@ -95,17 +95,17 @@ At frame end the block drains (queues and pipelines empty, at most 40 cycles), t
    :header-rows: 1
 
    * - item
-     - cycles at ``NCAND`` = 4
+     - cycles at ``NCAND`` = 3
    * - drain
      - at most 40
    * - stream
-     - 1 + 24 + 4 + 512 = 541
+     - 1 + 18 + 4 + 512 = 535
    * - latency through the readout pipeline
      - about 10
    * - total, without back-pressure
-     - at most 591 of the 600 allowed
+     - at most 585 of the 600 allowed
 
-Each step of ``NCAND`` adds six candidate beats, so ``NCAND`` above 4 needs an earlier start of the stream.
+Each step of ``NCAND`` adds six candidate beats, so ``NCAND`` above 4 would need an earlier start of the stream.
 
 Configuration is written on ``clk_cfg`` and copied into ``clk_core`` shadow registers at frame open. ``clk_cfg`` is ``clk_core`` divided by two with aligned rising edges, so the paths between the two domains are timed at the core period and need no synchronizer. A command from ``clk_cfg`` is a toggle that the core compares with its own copy, so that the core sees it exactly once. Core events are held for two core cycles so that ``clk_cfg`` samples them. Every flop on these crossings is reset synchronously in its own clock, so a reset of either domain changes it only on a clock edge and the crossing stays timed. While either domain is in reset the core's copy of each toggle follows the toggle, so a reset never makes a command edge.
 

@@ -343,8 +343,8 @@ WINDOW_ITEMS = ("first kept in slot 0", "first kept in slot 1", "first placed in
                 "second kept in slot 0", "second kept in slot 1", "second placed in slot 0",
                 "second placed in slot 1", "slot 0 slide up", "slot 0 slide down", "slot 1 slide up",
                 "slot 1 slide down", "slot 0 move", "slot 1 move", "no second", "trading leads", "best 0",
-                "best 247", "best 255", "second 255 rank 1", "second 255 rank 2", "second 255 rank 3",
-                "second 247 rank 1", "second 247 rank 2", "second 247 rank 3")
+                "best 247", "best 255", "second 255 rank 1", "second 255 rank 2", "second 247 rank 1",
+                "second 247 rank 2")
 
 
 def window_events(entry):
@@ -421,7 +421,7 @@ def check_mask_sensitivity(frames):
             flips = [((low ^ (1 << bit)), high, enable) for bit in range(8)]
             flips += [(low, (high ^ (1 << bit)), enable) for bit in range(8)] + [(low, high, enable ^ 1)]
             for flipped in flips:
-                if nw.candidate_list(entry["counts"], flipped) == entry["candidates"]:
+                if nw.candidate_list(entry["counts"], flipped, model.ncand) == entry["candidates"]:
                     raise GenError("mask sensitivity: frame %d zone %d mask %r hides %r" % (
                         entry["frame"], entry["zone"], entry["mask"], flipped))
     return check
@@ -689,14 +689,14 @@ SLOT_SCRIPTS = [
     top_slides_script, top_rise_script,
     edge_script(lambda z: [(0, 5), (255, 3)], lambda z: [(0, 2), (1, 3), (254, 10), (255, 11)]),
     edge_script(lambda z: [(255, 5), (247, 3)], lambda z: [(254, 1), (255, 2), (247, 3), (248, 4)]),
-    edge_script(lambda z: [(247, 6), (248, 4), (246, 3), (255, 2)],
+    edge_script(lambda z: [(247, 6), (248, 4), (255, 3), (246, 2)],
                 lambda z: [(247, 5), (248, 6), (254, 7), (255, 8)]),
     edge_script(lambda z: [(middle(z), 6), (middle(z) + 1, 4), (255, 3), (middle(z) - 30, 2)],
                 lambda z: [(middle(z), 9), (254, 9), (255, 10)]),
     edge_script(lambda z: [(middle(z), 6), (middle(z) - 1, 4), (247, 3), (middle(z) + 30, 2)],
                 lambda z: [(middle(z), 10), (247, 11), (248, 12)]),
-    edge_script(lambda z: [(middle(z), 6), (middle(z) + 1, 4), (middle(z) - 1, 3), (247, 2)],
-                lambda z: [(middle(z), 13), (247, 14)]),
+    edge_script(lambda z: [(middle(z), 6), (247, 4), (255, 3), (middle(z) + 1, 2)],
+                lambda z: [(middle(z), 13), (247, 14), (248, 15), (255, 16)]),
 ]
 
 
@@ -944,7 +944,7 @@ def run_registers():
     b.ready(start - 10, "low")
     scripted_frame(b, start, marks, shots, start + 250)
     end = start + 250
-    t = b.read(end + 60, nw.STATUS)
+    t = b.read(end + 45, nw.STATUS)
     t = b.write(t, nw.READBACK_ADDR, 0x309)
     t = b.reads(t, [nw.READBACK_DATA, nw.STATUS])
     t = b.write(t, nw.READBACK_ADDR, 0x40A)

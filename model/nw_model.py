@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import sys
 
-NCAND = 4
+NCAND = 3
 ZONES = 16
 BINS = 256
 FINE = 32
@@ -952,8 +952,9 @@ def self_test():
     counts[30] = 5
     counts[40] = 1
     counts[50] = 5
-    _expect("rank and tie order", candidate_list(counts, (0, 0, 0)), [(20, 7), (10, 5), (30, 5), (50, 5)])
-    _expect("mask 15..25", candidate_list(counts, (15, 25, 1)), [(10, 5), (30, 5), (50, 5), (40, 1)])
+    _expect("rank and tie order", candidate_list(counts, (0, 0, 0)), [(20, 7), (10, 5), (30, 5)])
+    _expect("mask 15..25", candidate_list(counts, (15, 25, 1)), [(10, 5), (30, 5), (50, 5)])
+    _expect("four candidates", candidate_list(counts, (15, 25, 1), 4), [(10, 5), (30, 5), (50, 5), (40, 1)])
     _expect("mask disabled", candidate_list(counts, (15, 25, 0))[0], (20, 7))
     _expect("mask low above high", candidate_list(counts, (25, 15, 1))[0], (20, 7))
     _expect("short list", candidate_list([0] * 255 + [3], (0, 0, 0)), [(255, 3)])
@@ -961,11 +962,12 @@ def self_test():
     _expect("targets 255 and 253", window_targets([(255, 9), (253, 8)]), (254, None))
     _expect("targets 255 and 252", window_targets([(255, 9), (252, 8)]), (254, 252))
     _expect("targets neighbours only", window_targets([(80, 9), (81, 8), (79, 7)]), (80, None))
-    _expect("targets skip neighbour", window_targets([(80, 9), (81, 8), (83, 7), (10, 6)]), (80, 83))
+    _expect("targets skip neighbour", window_targets([(80, 9), (81, 8), (83, 7)]), (80, 83))
     _expect("targets empty", window_targets([]), (None, None))
     _expect("targets 247 and 255", window_targets([(247, 9), (255, 8)]), (247, 254))
-    _expect("targets 255 at rank 3", window_targets([(100, 9), (101, 8), (99, 7), (255, 6)]), (100, 254))
-    _expect("targets 247 at rank 2", window_targets([(100, 9), (99, 8), (247, 7), (30, 6)]), (100, 247))
+    _expect("targets 255 at rank 2", window_targets([(100, 9), (101, 8), (255, 6)]), (100, 254))
+    _expect("targets 247 at rank 2", window_targets([(100, 9), (99, 8), (247, 7)]), (100, 247))
+    _expect("targets rank 1 before rank 2", window_targets([(100, 9), (247, 8), (255, 7)]), (100, 247))
 
     _expect("first placement", assign_slots([None, None], 40, 90), [40, 90])
     _expect("strongest swapped", assign_slots([40, 90], 90, 40), [40, 90])
@@ -985,7 +987,8 @@ def self_test():
     _expect("move two clears", move_slot(40, {40: "a", 41: "b"}, 42), (42, {}))
 
     # A frame by hand: zone 5 gets three hits at coarse 40 fine 3, then a marker, then
-    # two hits at coarse 41 fine 30 and one at coarse 40 fine 3.
+    # two hits at coarse 41 fine 30 and one at coarse 40 fine 3. Zone 4 gets two hits at coarse 200 and one at
+    # coarse 17 after the marker, so that its rank 1 record straddles two beats.
     hist = Histogram()
     masks = [(0, 0, 0)] * ZONES
     for _ in range(3):
@@ -995,39 +998,47 @@ def self_test():
     hist.update(5, 41 * 32 + 30)
     hist.update(5, 41 * 32 + 30)
     hist.update(5, 40 * 32 + 3)
+    hist.update(4, 200 * 32 + 9)
+    hist.update(4, 200 * 32 + 9)
+    hist.update(4, 17 * 32 + 1)
     beats = hist.record(7, 2, masks)
-    _expect("beat count", len(beats), 541)
-    _expect("header", beats[0], 0x4E48_04_00_0007_0002)
-    # zone 5 rank 0 is record 20: bits 480..503, beat 7 bits 32..55
-    # zone 5 rank 1 (2 hits in bin 41) is record 21: bits 504..527
-    _expect("candidate beat 7", beats[8], (0x29 << 56) | (0x428 << 32))
-    _expect("candidate beat 8", beats[9], 0x0002)
+    _expect("beat count", len(beats), 535)
+    _expect("header", beats[0], 0x4E48_03_00_0007_0002)
+    # zone 4 rank 0 is record 12: bits 288..311, beat 4 bits 32..55
+    # zone 4 rank 1 is record 13: bits 312..335, beat 4 bits 56..63 and beat 5 bits 0..15
+    # zone 5 rank 0 is record 15: bits 360..383, beat 5 bits 40..63
+    # zone 5 rank 1 (2 hits in bin 41) is record 16: bits 384..407, beat 6 bits 0..23
+    _expect("candidate beat 4", beats[5], (0x11 << 56) | (0x2C8 << 32))
+    _expect("candidate beat 5", beats[6], (0x428 << 40) | 0x0001)
+    _expect("candidate beat 6", beats[7], 0x229)
     string = 0
-    for beat in range(24):
+    for beat in range(18):
         string |= beats[1 + beat] << (64 * beat)
-    _expect("zone 5 rank 1", (string >> (24 * 21)) & 0xFFFFFF, (2 << 8) | 41)
-    # bases: zone 5 bytes 10 and 11 of the first base beat pair -> beat 26 bits 16..31
-    _expect("base beat 26", (beats[26] >> 16) & 0xFFFF, 0xFF28)
-    _expect("other bases", beats[25], 0xFFFFFFFFFFFFFFFF)
+    _expect("zone 4 rank 1", (string >> (24 * 13)) & 0xFFFFFF, (1 << 8) | 17)
+    _expect("zone 5 rank 1", (string >> (24 * 16)) & 0xFFFFFF, (2 << 8) | 41)
+    # bases: zone 5 bytes 10 and 11 of the base string -> base beat 1 (beat 20) bits 16..31
+    _expect("base beat 20", (beats[20] >> 16) & 0xFFFF, 0xFF28)
+    _expect("other bases", beats[19], 0xFFFFFFFFFFFFFFFF)
     # zone 5: bank 1, z[3:2] = 1; coarse 40 -> parity 0, fine 3 -> word {01,0,0,0001} = 0x41
     # word 0x41 is the high half of fine beat 128 + 32 = 160
-    _expect("fine 40.3", beats[29 + 160], 1 << 48)
+    _expect("fine 40.3", beats[23 + 160], 1 << 48)
     # coarse 41 fine 30 -> word {01,0,1,1111} = 0x5F, beat 128 + 47, high half, bits 15:0
-    _expect("fine 41.30", beats[29 + 175], 2 << 32)
-    nonzero = [j for j in range(512) if beats[29 + j]]
+    _expect("fine 41.30", beats[23 + 175], 2 << 32)
+    nonzero = [j for j in range(512) if beats[23 + j]]
     _expect("fine beats in use", nonzero, [160, 175])
     # slide to 41: coarse 40 half clears
     hist.counts[5][41] = 10
     hist.retarget(masks)
     _expect("base after slide", hist.bases[5], [41, None])
     beats = hist.record(7, 3, masks)
-    _expect("after slide", [j for j in range(512) if beats[29 + j]], [175])
+    _expect("after slide", [j for j in range(512) if beats[23 + j]], [175])
     mask = record_mask({5}, {5}, True)
     _expect("mask header", mask[0], 0xFFFFFFFFFFFF0000)
-    _expect("mask candidates", (mask[8], mask[9], mask[10]), (0x00000000FFFFFFFF, 0, 0xFFFFFFFFFFFFFFFF))
-    _expect("mask bases", mask[26], 0xFFFFFFFF0000FFFF)
-    _expect("mask fine", mask[29 + 160], 0)
-    _expect("mask fine other bank", mask[29], 0xFFFFFFFFFFFFFFFF)
+    _expect("mask candidates", (mask[6], mask[7], mask[8]),
+            (0x000000FFFFFFFFFF, 0xFFFF000000000000, 0xFFFFFFFFFFFFFFFF))
+    _expect("mask bases", mask[20], 0xFFFFFFFF0000FFFF)
+    _expect("mask fine", mask[23 + 160], 0)
+    _expect("mask fine other bank", mask[23], 0xFFFFFFFFFFFFFFFF)
     _expect("sext", (sext14(0x3FFF), sext14(0x2000), sext14(0x1FFF)), (-1, -8192, 8191))
     print("nw_model self-test passed")
 

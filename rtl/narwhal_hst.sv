@@ -1,6 +1,6 @@
 // Narwhal-HST partial-histogram engine, top level.
 module narwhal_hst #(
-  parameter int NCAND = 4
+  parameter int NCAND = 3
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,

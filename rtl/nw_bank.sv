@@ -295,7 +295,11 @@ module nw_bank #(
   assign idle = !c2_valid && !token_in_flight && !coarse_updating;
 
   // ASSERTIONS
-  c2_held_behind_token: assert property (@(posedge clk) disable iff (!rst_n) c2_issue |-> !token_in_flight);
-  one_token_in_flight: assert property (@(posedge clk) disable iff (!rst_n) $onehot0({c3_token, c4_token, c5_token}));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      c2_held_behind_token: assert (!(c2_issue && token_in_flight));
+      one_token_in_flight: assert (!(c3_token && c4_token) && !(c3_token && c5_token) && !(c4_token && c5_token));
+    end
+  end
 
 endmodule

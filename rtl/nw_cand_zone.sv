@@ -23,9 +23,11 @@ module nw_cand_zone #(
 
   // bins differ by at most one, compared in nine bits
   function automatic logic within_one(input logic [7:0] a, input logic [7:0] b);
-    logic [8:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    return (difference[8:1] == 8'd0) || (difference == 9'h1FF);
+    logic [8:0] wide_a;
+    logic [8:0] wide_b;
+    wide_a = {1'b0, a};
+    wide_b = {1'b0, b};
+    return (wide_a == wide_b) || (wide_a + 9'd1 == wide_b) || (wide_b + 9'd1 == wide_a);
   endfunction
 
   // MASK CHECK
@@ -101,7 +103,15 @@ module nw_cand_zone #(
   end
 
   // TARGETS
+  // Every candidate is compared with the first target and with both slot bases at once, so that
+  // no comparison is left to do after the second target has been chosen.
+  logic [NCAND-1:0]      present;
   logic [NCAND-1:0][7:0] capped_bin;
+  logic [NCAND-1:0]      far_from_first;
+  logic [NCAND-1:0]      near_slot0;
+  logic [NCAND-1:0]      near_slot1;
+  logic [NCAND-1:0]      second_pick;      // best qualifying rank, one-hot
+  logic                  second_found;
   logic                  first_valid;
   logic [7:0]            first_target;
   logic                  second_valid;
@@ -109,23 +119,38 @@ module nw_cand_zone #(
 
   always_comb begin
     for (int k = 0; k < NCAND; k++) begin
+      present[k] = cand_count[k] != 16'd0;
       capped_bin[k] = (cand_bin[k] == 8'd255) ? 8'd254 : cand_bin[k];
     end
-  end
-
-  assign first_valid = cand_count[0] != 16'd0;
-  assign first_target = capped_bin[0];
-
-  always_comb begin
-    second_valid = 1'b0;
-    second_target = 8'd0;
-    for (int k = NCAND - 1; k >= 1; k--) begin
-      if ((cand_count[k] != 16'd0) && !within_one(capped_bin[k], first_target)) begin
-        second_valid = 1'b1;
-        second_target = capped_bin[k];
-      end
+    far_from_first[0] = 1'b0;
+    for (int k = 1; k < NCAND; k++) begin
+      far_from_first[k] = !within_one(capped_bin[k], capped_bin[0]);
+    end
+    for (int k = 0; k < NCAND; k++) begin
+      near_slot0[k] = slot_en[0] && within_one(capped_bin[k], slot_base[0]);
+      near_slot1[k] = slot_en[1] && within_one(capped_bin[k], slot_base[1]);
     end
   end
+
+  always_comb begin
+    second_pick[0] = 1'b0;
+    second_found = 1'b0;
+    for (int k = 1; k < NCAND; k++) begin
+      second_pick[k] = present[k] && far_from_first[k] && !second_found;
+      second_found = second_found || second_pick[k];
+    end
+  end
+
+  always_comb begin
+    second_target = 8'd0;
+    for (int k = 1; k < NCAND; k++) begin
+      second_target = second_target | (second_pick[k] ? capped_bin[k] : 8'd0);
+    end
+  end
+
+  assign first_valid = present[0];
+  assign first_target = capped_bin[0];
+  assign second_valid = second_found;
 
   // SLOT ASSIGNMENT
   // With the first target unassigned, both slots remain for the second one and slot 0 is tried first.
@@ -141,13 +166,20 @@ module nw_cand_zone #(
   logic [1:0] first_placed;
   logic [1:0] second_placed;
 
-  assign first_near0 = first_valid && slot_en[0] && within_one(slot_base[0], first_target);
-  assign first_near1 = first_valid && slot_en[1] && within_one(slot_base[1], first_target);
+  assign first_near0 = first_valid && near_slot0[0];
+  assign first_near1 = first_valid && near_slot1[0];
   assign first_kept[0] = first_near0;
   assign first_kept[1] = first_near1 && !first_near0;
 
-  assign second_near0 = second_valid && slot_en[0] && within_one(slot_base[0], second_target);
-  assign second_near1 = second_valid && slot_en[1] && within_one(slot_base[1], second_target);
+  always_comb begin
+    second_near0 = 1'b0;
+    second_near1 = 1'b0;
+    for (int k = 1; k < NCAND; k++) begin
+      second_near0 = second_near0 || (second_pick[k] && near_slot0[k]);
+      second_near1 = second_near1 || (second_pick[k] && near_slot1[k]);
+    end
+  end
+
   assign second_kept[0] = second_near0 && !first_kept[0];
   assign second_kept[1] = second_near1 && !first_kept[1] && !second_kept[0];
 
@@ -198,12 +230,11 @@ module nw_cand_zone #(
   // A kept slot moves by one bin at most, so a change of bit 0 means a slide. The departing bin
   // has the parity of the lower of the two bases, and the lower one is even exactly when both
   // bases share bits 7:1.
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      clear_slot[s] = retarget && !kept[s];
-      clear_half[s] = retarget && kept[s] && (next_slot_base[s][0] != slot_base[s][0]);
-      clear_half_sel[s] = (next_slot_base[s][7:1] != slot_base[s][7:1]);
-    end
-  end
+  assign clear_slot[0] = retarget && !kept[0];
+  assign clear_slot[1] = retarget && !kept[1];
+  assign clear_half[0] = retarget && kept[0] && (next_slot_base[0][0] != slot_base[0][0]);
+  assign clear_half[1] = retarget && kept[1] && (next_slot_base[1][0] != slot_base[1][0]);
+  assign clear_half_sel[0] = (next_slot_base[0][7:1] != slot_base[0][7:1]);
+  assign clear_half_sel[1] = (next_slot_base[1][7:1] != slot_base[1][7:1]);
 
 endmodule

@@ -36,7 +36,7 @@ module nw_coarse_update (
   logic [8:0]  rb_addr_held;
   logic        rb_go;
 
-  // Port A reads for C2 and the read-back and writes zero during the clear; port B writes.
+  // Port A serves the C2 read and the read-back, and writes zero during the clear. Port B writes.
   assign rb_go = rb_pending && !rd_en && !clear_busy;
   assign a_en = rd_en || rb_go || clear_busy;
   assign a_we = clear_busy;

@@ -30,7 +30,7 @@ module nw_fine_update (
   logic [7:0]  c5_addr;
   logic [31:0] c5_data;
 
-  // Port A reads for C2 and for the even word of a readout pair; port B writes, or reads the odd word.
+  // Port A reads for C2 and the even word of a readout pair. Port B writes, or reads the odd word.
   assign a_en = rd_en || readout_en;
   assign a_addr = rd_en ? rd_addr : {readout_pair, 1'b0};
   assign b_en = c5_valid || readout_en;
@@ -185,19 +185,19 @@ module nw_fine_update (
 
   // VALID BITS
   // The retarget clears are applied one cycle after the new bases. No valid bit is read or written
-  // in that cycle, because the entries behind the token are still held in C2.
-  logic [3:0][1:0] pending_clear_slot;
-  logic [3:0][1:0] pending_clear_half;
-  logic [3:0][1:0] pending_clear_half_sel;
-  logic            clear_pending;
-  logic [255:0]    word_clear;
-  logic [255:0]    word_set;
+  // in that cycle, because the first entry behind the token is then still in C2.
+  logic [7:0]   pending_clear_slot;       // index {zone index, slot}
+  logic [7:0]   pending_clear_half;
+  logic [7:0]   pending_clear_half_sel;
+  logic         clear_pending;
+  logic [255:0] word_clear;
+  logic [255:0] word_set;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_clear_slot <= '0;
-      pending_clear_half <= '0;
-      pending_clear_half_sel <= '0;
+      pending_clear_slot <= 8'd0;
+      pending_clear_half <= 8'd0;
+      pending_clear_half_sel <= 8'd0;
       clear_pending <= 1'b0;
     end
     else begin
@@ -208,10 +208,10 @@ module nw_fine_update (
     end
   end
 
-  // word address {zone index, slot, half, fine[4:1]}; a clear wins over a set
+  // per-word clear and set
   always_comb begin
     for (int k = 0; k < 256; k++) begin
-      word_clear[k] = state_clear || pending_clear_slot[k[7:6]][k[5]] || (pending_clear_half[k[7:6]][k[5]] && (pending_clear_half_sel[k[7:6]][k[5]] == k[4]));
+      word_clear[k] = state_clear || pending_clear_slot[k[7:5]] || (pending_clear_half[k[7:5]] && (pending_clear_half_sel[k[7:5]] == k[4]));
       word_set[k] = c5_valid && (c5_addr == k[7:0]);
     end
   end

@@ -1,6 +1,6 @@
 module narwhal_hst_tb;
 
-  localparam int NCAND = 4;
+  localparam int NCAND = 3;
   localparam int RECORD_BEATS = 1 + 6 * NCAND + 4 + 512;
   localparam int STIM_DEPTH = 1 << 17;
   localparam int EVENT_DEPTH = 4096;
