@@ -504,47 +504,23 @@ module narwhal_hst #(
   // A counted timestamp that meets no conflict must be written at C5 at the end of the fifth
   // cycle after its pop, four cycles after it sits in its lane's C0 register. No conflict means
   // that its bank queue is empty, the bank is ready, no lower lane and no token enter that queue
-  // in the same cycle, and no token or clear is ahead of it in the bank.
-  logic [3:0]      check_queue_empty;
-  logic [3:0]      check_token_ahead;
-  logic [3:0]      check_c5_valid;
-  logic [3:0][1:0] check_c5_zsel;
-  logic [3:0][7:0] check_c5_bin;
-  logic [3:0]      check_direct;
+  // in the same cycle, and no token or clear is ahead of it in the bank. The bank state is read
+  // by hierarchical names inside the assertions only, so that synthesis, which keeps the
+  // hierarchy and ignores assertions, never sees them.
+  logic [3:0] check_first;
 
-  assign check_token_ahead[0] = (u_bank0.c2_valid && u_bank0.c2_token) || u_bank0.token_in_flight;
-  assign check_token_ahead[1] = (u_bank1.c2_valid && u_bank1.c2_token) || u_bank1.token_in_flight;
-  assign check_token_ahead[2] = (u_bank2.c2_valid && u_bank2.c2_token) || u_bank2.token_in_flight;
-  assign check_token_ahead[3] = (u_bank3.c2_valid && u_bank3.c2_token) || u_bank3.token_in_flight;
-  assign check_c5_valid = {u_bank3.c5_valid, u_bank2.c5_valid, u_bank1.c5_valid, u_bank0.c5_valid};
-  assign check_c5_zsel = {u_bank3.c5_zsel, u_bank2.c5_zsel, u_bank1.c5_zsel, u_bank0.c5_zsel};
-  assign check_c5_bin = {u_bank3.c5_bin, u_bank2.c5_bin, u_bank1.c5_bin, u_bank0.c5_bin};
-
-  for (genvar b = 0; b < 4; b++) begin : g_check_bank
-    assign check_queue_empty[b] = u_crossbar.queue_count[b] == 4'd0;
-  end
+  assign check_first[0] = 1'b1;
+  assign check_first[1] = !(c0_valid[0] && c0_zone[0][1:0] == c0_zone[1][1:0]);
+  assign check_first[2] = !(c0_valid[0] && c0_zone[0][1:0] == c0_zone[2][1:0]) && !(c0_valid[1] && c0_zone[1][1:0] == c0_zone[2][1:0]);
+  assign check_first[3] = !(c0_valid[0] && c0_zone[0][1:0] == c0_zone[3][1:0]) && !(c0_valid[1] && c0_zone[1][1:0] == c0_zone[3][1:0]) && !(c0_valid[2] && c0_zone[2][1:0] == c0_zone[3][1:0]);
 
   for (genvar i = 0; i < 4; i++) begin : g_check_lane
-    logic [1:0] bank;
-    logic       first;
-
-    assign bank = c0_zone[i][1:0];
-
-    if (i == 0) begin : g_first
-      assign first = !u_crossbar.token_c1;
-    end else begin : g_later
-      logic [i-1:0] earlier;
-      for (genvar j = 0; j < i; j++) begin : g_earlier
-        assign earlier[j] = c0_valid[j] && c0_zone[j][1:0] == bank;
-      end
-      assign first = !u_crossbar.token_c1 && earlier == '0;
-    end
-
-    assign check_direct[i] = c0_valid[i] && first && check_queue_empty[bank] && bank_ready[bank] && !check_token_ahead[bank] && !coarse_clear_busy[bank] && !coarse_clear;
-
     always_ff @(posedge clk_core) begin
-      if (core_rst_n && $past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3) && $past(check_direct[i], 4)) begin
-        c5_five_cycles_after_pop: assert (check_c5_valid[$past(c0_zone[i][1:0], 4)] && check_c5_zsel[$past(c0_zone[i][1:0], 4)] == $past(c0_zone[i][3:2], 4) && check_c5_bin[$past(c0_zone[i][1:0], 4)] == $past(c0_time[i][12:5], 4));
+      if (core_rst_n && $past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3)) begin
+        bank0_lands_in_six: assert (!$past(c0_valid[i] && c0_zone[i][1:0] == 2'd0 && check_first[i] && !u_crossbar.token_c1 && u_crossbar.queue_count[0] == 4'd0 && bank_ready[0] && !(u_bank0.c2_valid && u_bank0.c2_token) && !u_bank0.token_in_flight && !coarse_clear_busy[0] && !coarse_clear, 4) || (u_bank0.c5_valid && u_bank0.c5_zsel == $past(c0_zone[i][3:2], 4) && u_bank0.c5_bin == $past(c0_time[i][12:5], 4)));
+        bank1_lands_in_six: assert (!$past(c0_valid[i] && c0_zone[i][1:0] == 2'd1 && check_first[i] && !u_crossbar.token_c1 && u_crossbar.queue_count[1] == 4'd0 && bank_ready[1] && !(u_bank1.c2_valid && u_bank1.c2_token) && !u_bank1.token_in_flight && !coarse_clear_busy[1] && !coarse_clear, 4) || (u_bank1.c5_valid && u_bank1.c5_zsel == $past(c0_zone[i][3:2], 4) && u_bank1.c5_bin == $past(c0_time[i][12:5], 4)));
+        bank2_lands_in_six: assert (!$past(c0_valid[i] && c0_zone[i][1:0] == 2'd2 && check_first[i] && !u_crossbar.token_c1 && u_crossbar.queue_count[2] == 4'd0 && bank_ready[2] && !(u_bank2.c2_valid && u_bank2.c2_token) && !u_bank2.token_in_flight && !coarse_clear_busy[2] && !coarse_clear, 4) || (u_bank2.c5_valid && u_bank2.c5_zsel == $past(c0_zone[i][3:2], 4) && u_bank2.c5_bin == $past(c0_time[i][12:5], 4)));
+        bank3_lands_in_six: assert (!$past(c0_valid[i] && c0_zone[i][1:0] == 2'd3 && check_first[i] && !u_crossbar.token_c1 && u_crossbar.queue_count[3] == 4'd0 && bank_ready[3] && !(u_bank3.c2_valid && u_bank3.c2_token) && !u_bank3.token_in_flight && !coarse_clear_busy[3] && !coarse_clear, 4) || (u_bank3.c5_valid && u_bank3.c5_zsel == $past(c0_zone[i][3:2], 4) && u_bank3.c5_bin == $past(c0_time[i][12:5], 4)));
       end
     end
   end
