@@ -13,10 +13,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROL
-# Functional mode holds the scan enable low, so every scan flop captures its functional input.
-set_case_analysis 0 [get_ports scan_en]
-# Functional mode holds test mode low, so the reset synchronizers drive their domains and the SRAMs are enabled.
-set_case_analysis 0 [get_ports scan_mode]
+# The flow sets NARWHAL_SCAN_FREE and leaves both test inputs free, so that repair also sees the shift
+# paths from flop to flop. Sign-off reads this file without it.
+if {![info exists ::env(NARWHAL_SCAN_FREE)]} {
+  # Functional mode holds the scan enable low, so every scan flop captures its functional input.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode holds test mode low, so the reset synchronizers drive their domains and the SRAMs are enabled.
+  set_case_analysis 0 [get_ports scan_mode]
+}
 
 # DRIVERS AND LOADS
 # West and east neighbours abut the block: a buf_4 driver and 10 fF (one input pin and a short wire).
@@ -71,10 +75,17 @@ set_max_delay 5.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # SCAN PORTS
-# The chains carry data only in shift, where scan_in and scan_out are timed against the test clock.
-set_false_path -from [get_ports scan_in*]
-# The chains carry data only in shift, where scan_in and scan_out are timed against the test clock.
-set_false_path -to [get_ports scan_out*]
+if {[info exists ::env(NARWHAL_SCAN_FREE)]} {
+  set_input_delay {*}$core_reference -max 4.0 [get_ports {scan_in* scan_en scan_mode}]
+  set_input_delay {*}$core_reference -min 0.0 [get_ports {scan_in* scan_en scan_mode}]
+  set_output_delay {*}$core_reference -max 4.0 [get_ports scan_out*]
+  set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
+} else {
+  # The chains carry data only in shift, where scan_in and scan_out are timed against the test clock.
+  set_false_path -from [get_ports scan_in*]
+  # The chains carry data only in shift, where scan_in and scan_out are timed against the test clock.
+  set_false_path -to [get_ports scan_out*]
+}
 
 # CONVERTER CROSSINGS
 # Registers of the capture clock that sample registers of the launch clock.

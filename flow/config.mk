@@ -10,6 +10,8 @@ RTL_DIR ?= $(PROJECT_DIR)/rtl
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# The flow leaves scan_en and scan_mode free, so that shift paths get hold repair too.
+export NARWHAL_SCAN_FREE = 1
 
 # The tree step re-reads the constraints once the tree is built, when ORFS no longer sets SDC_FILE.
 export NARWHAL_SDC = $(SDC_FILE)
@@ -25,6 +27,7 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # CORNERS
+# Repair sees both corners, and synthesis maps against the slow corner at which setup is signed off.
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
@@ -40,10 +43,12 @@ export REMOVE_ABC_BUFFERS = 1
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+# Chains are stitched by placement once global placement has spread the flops.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
-export MACRO_PLACE_HALO = 20 20
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# Signals may use Metal1 to Metal5 and nothing above, since TopMetal1 carries the supply pins.
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -54,6 +59,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
+# The Liberty fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -61,4 +67,5 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING AND FILL
+# Decap cells go in before detailed routing, never with the fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,5 +1,3 @@
-# Sourced twice: before the floorplan is initialized it sets the outline, and as the macro placement
-# script it places the SRAMs, their keep-outs and the pins.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,6 +17,8 @@ proc size_um {master dbu} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+# ORFS sources this script twice: before the floorplan exists it sets the outline, and as the macro
+# placement script it places the SRAMs, their keep-outs and the pins.
 if {[llength [$block getRows]] == 0} {
   # OUTLINE
   # Every flop becomes its scan twin (sg13g2_dfrbpq_1 becomes sg13g2_sdfrbpq_1), so the estimate adds
@@ -167,7 +167,7 @@ proc place_row {names edge first pitch layer} {
 set placed {}
 set side_pitch 4.2
 
-set west_pins [concat [bus tdc_lane0*] [bus tdc_lane1*] tdc_shot [bus tdc_lane2*] [bus tdc_lane3*]]
+set west_pins [concat [bus tdc_lane0*] [bus tdc_lane1*] tdc_shot clk_tdc [bus tdc_lane2*] [bus tdc_lane3*]]
 set first [snap [expr {$core_height / 2 + ([llength $west_pins] - 1) * $side_pitch / 2}] 0.42]
 lappend placed {*}[place_row $west_pins west $first -$side_pitch Metal3]
 
@@ -180,7 +180,7 @@ set north_pins [concat \
   cfg_awvalid cfg_awready [bus cfg_awaddr*] cfg_wvalid cfg_wready [bus cfg_wdata*] [bus cfg_wstrb*] \
   cfg_bvalid cfg_bready [bus cfg_bresp*] rst_cfg_n clk_cfg \
   clk_core \
-  clk_tdc rst_core_n rst_tdc_n seq_frame_start seq_frame_end \
+  rst_core_n rst_tdc_n seq_frame_start seq_frame_end \
   cfg_arvalid cfg_arready [bus cfg_araddr*] cfg_rvalid cfg_rready [bus cfg_rdata*] [bus cfg_rresp*] cfg_irq]
 set centre [snap [expr {$spine_x + $spine_width / 2}] $site_width]
 set before [lsearch $north_pins clk_core]

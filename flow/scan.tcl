@@ -1,6 +1,7 @@
 # SCAN FLOPS
 # Flops become scan flops before the power grid is built, since scan_replace fails on IHP once the grid
-# exists. Placement and timing then see the final flops. Chains are stitched after global placement.
+# exists, so that placement and timing see the final flops. Their scan enable and scan data pins stay
+# unconnected until the chains are stitched.
 scan_replace
 
 # CONSTRAINTS ON THE SCAN FLOPS

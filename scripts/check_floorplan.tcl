@@ -1,4 +1,3 @@
-# Run as: PLACED_ODB=... FLOW_CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 set failures 0
 
 proc verdict {passed item detail} {
@@ -12,6 +11,8 @@ proc finish {} {
 }
 
 # INPUTS
+# PLACED_ODB names the placed database, with the floorplan database beside it, and FLOW_CONFIG the flow
+# settings.
 foreach name {PLACED_ODB FLOW_CONFIG} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     verdict 0 inputs "$name is not set or names no file"
@@ -37,6 +38,7 @@ set coarse_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set fine_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set interfaces {
   tdc_*  west
+  clk_tdc west
   dsp_*  east
   seq_*  north
   cfg_*  north
@@ -110,6 +112,8 @@ proc macro_at {macros x1 y1 x2 y2 skip} {
   return ""
 }
 
+# Cells in the keep-outs are judged only on a legal placement: global placement still overlaps them.
+set legal [expr {![catch {check_placement} message]}]
 set halo [expr {round($pin_halo * $dbu)}]
 set side [expr {round($side_halo * $dbu)}]
 set channel [expr {round($channel_minimum * $dbu)}]
@@ -148,19 +152,34 @@ foreach inst $macros {
     verdict $paired orientation "$name ($orient) [expr {$paired ? "backs onto" : "does not back onto"}] the other fine SRAM"
   }
 
-  # Keep-outs: no cell within the pin-side halo or beside the macro.
+  # Keep-outs: placement blockages cover the pin-side halo and the strips beside the macro, and once
+  # the placement is legal no cell lies in them.
+  set keep_outs [list $halo_box \
+    [list [expr {[$box xMin] - $side}] [$box yMin] [$box xMin] [$box yMax]] \
+    [list [$box xMax] [$box yMin] [expr {[$box xMax] + $side}] [$box yMax]]]
+  set uncovered 0
+  foreach keep_out $keep_outs {
+    lassign $keep_out x1 y1 x2 y2
+    set covered 0.0
+    foreach blockage [$block getBlockages] {
+      set blocked [$blockage getBBox]
+      set dx [expr {min($x2, [$blocked xMax]) - max($x1, [$blocked xMin])}]
+      set dy [expr {min($y2, [$blocked yMax]) - max($y1, [$blocked yMin])}]
+      if {$dx > 0 && $dy > 0 && ![$blockage isSoft]} { set covered [expr {$covered + double($dx) * $dy}] }
+    }
+    if {$covered < 0.999 * ($x2 - $x1) * ($y2 - $y1)} { incr uncovered }
+  }
   set intruders {}
-  foreach cell [$block getInsts] {
-    if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
-    set cell_box [$cell getBBox]
-    if {[overlaps $cell_box {*}$halo_box] ||
-        [overlaps $cell_box [expr {[$box xMin] - $side}] [$box yMin] [$box xMin] [$box yMax]] ||
-        [overlaps $cell_box [$box xMax] [$box yMin] [expr {[$box xMax] + $side}] [$box yMax]]} {
-      lappend intruders [$cell getName]
+  if {$legal} {
+    foreach cell [$block getInsts] {
+      if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
+      foreach keep_out $keep_outs {
+        if {[overlaps [$cell getBBox] {*}$keep_out]} { lappend intruders [$cell getName]; break }
+      }
     }
   }
-  verdict [expr {[llength $intruders] == 0}] halo \
-    "$name: [llength $intruders] cells within $pin_halo um of the pin edge or $side_halo um of the sides [lrange $intruders 0 2]"
+  verdict [expr {$uncovered == 0 && [llength $intruders] == 0}] halo [format "%s: %d of 3 keep-outs (%.0f um at the pins, %.0f um at the sides) not blocked, %s" \
+    $name $uncovered $pin_halo $side_halo [expr {$legal ? "[llength $intruders] cells in them [lrange $intruders 0 2]" : "cells not judged before legalization"}]]
 }
 
 # PINS

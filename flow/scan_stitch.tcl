@@ -1,0 +1,308 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Clock port behind a clock pin, cached by net
+proc clock_root {iterm cache_name} {
+  upvar $cache_name cache
+  set net [$iterm getNet]
+  set visited {}
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[dict exists $cache $name]} { break }
+    lappend visited $name
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { dict set cache $name [$bterm getName] }
+    }
+    if {[dict exists $cache $name]} { break }
+
+    # Clock gates and generated clocks are followed through CLK, tree buffers through their only input.
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq "NULL"} { break }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set inputs {}
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal]} { lappend inputs $candidate }
+      }
+      if {[llength $inputs] != 1} { break }
+      set input [lindex $inputs 0]
+    }
+    set net [$input getNet]
+  }
+  if {$net eq "NULL" || ![dict exists $cache [$net getName]]} {
+    utl::error FLW 911 "No clock port found behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+  }
+  foreach name $visited { dict set cache $name [dict get $cache [$net getName]] }
+  return [dict get $cache [$net getName]]
+}
+
+# Orders cells in horizontal strips, west to east and back, with a strip height that balances the
+# length along the strips against the steps across them.
+proc serpentine {insts} {
+  if {[llength $insts] < 2} { return $insts }
+  set points {}
+  foreach inst $insts { lappend points [list $inst {*}[$inst getLocation]] }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set width [expr {max(1, [lindex $xs end] - [lindex $xs 0])}]
+  set height [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
+  set strip [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $points])))}]
+  set keyed {}
+  foreach point $points {
+    lassign $point inst x y
+    set row [expr {($y - [lindex $ys 0]) / $strip}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Splits the loads of an input port into groups of eight in placement order, each driven by a buffer
+# placed on its middle member, level by level until a single buffer beside the port drives the rest.
+proc buffer_tree {block port leaf_master trunk_master} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set sinks [$net getITerms]
+  set master $leaf_master
+  set buffers 0
+  for {set level 0} {$level == 0 || [llength $sinks] > 1} {incr level} {
+    set pins [dict create]
+    foreach sink $sinks { dict lappend pins [$sink getInst] $sink }
+    set order [serpentine [dict keys $pins]]
+    set sinks {}
+    for {set first 0} {$first < [llength $order]} {incr first 8} {
+      set group [lrange $order $first [expr {$first + 7}]]
+      set name "${port}_${level}_[llength $sinks]"
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+      set branch [odb::dbNet_create $block $name]
+      foreach inst $group {
+        foreach pin [dict get $pins $inst] {
+          $pin disconnect
+          $pin connect $branch
+        }
+      }
+      $buffer setLocation {*}[[lindex $group [expr {[llength $group] / 2}]] getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+      lappend sinks [$buffer findITerm A]
+      incr buffers
+    }
+    set master $trunk_master
+  }
+  set box [$bterm getBBox]
+  [[lindex $sinks 0] getInst] setLocation [$box xMin] [$box yMin]
+  return $buffers
+}
+
+# SCAN FLOPS AND THEIR DOMAINS
+set clock_cache [dict create]
+set domains [dict create]
+set domain_of [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} { continue }
+  if {[[$inst findITerm SCD] getNet] ne "NULL"} {
+    utl::error FLW 912 "[$inst getName] already has its scan input connected."
+  }
+  if {![$inst isPlaced]} {
+    utl::error FLW 916 "[$inst getName] is not placed, and chains are ordered by placement."
+  }
+  set domain [clock_root [$inst findITerm CLK] clock_cache]
+  dict lappend domains $domain $inst
+  dict set domain_of $inst $domain
+}
+set flop_count [dict size $domain_of]
+set chain_count 8
+if {$flop_count < $chain_count} {
+  utl::error FLW 913 "Only $flop_count scan flops found."
+}
+
+# SYNCHRONIZER STAGES AND TRACKERS
+# A first stage is always followed by its second stage, so that it never ends a chain or feeds a
+# lockup latch. The zone trackers are clocked late, so each bank's trackers form one run that the
+# chain enters once.
+set second_stage [dict create]
+set first_stage [dict create]
+set tracker_bank [dict create]
+set trackers [dict create]
+dict for {inst domain} $domain_of {
+  set name [$inst getName]
+  if {[string match "*_sync/stage1*" $name] || [string match "u_rst_*/stage1*" $name]} {
+    set q_net [[$inst findITerm Q] getNet]
+    set partner "NULL"
+    if {$q_net ne "NULL"} {
+      foreach load [$q_net getITerms] {
+        set other [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [dict exists $domain_of $other]} { set partner $other }
+      }
+    }
+    if {$partner eq "NULL"} {
+      utl::warn FLW 914 "No second stage found for synchronizer stage $name."
+    } else {
+      dict set second_stage $inst $partner
+      dict set first_stage $partner $inst
+    }
+  }
+  if {[regexp {^(u_bank[0-9]+)/u_zone} $name -> bank]} {
+    dict set tracker_bank $inst $bank
+    dict lappend trackers $bank $inst
+  }
+}
+
+# ORDER
+set order {}
+set ordered [dict create]
+foreach domain [lsort -dictionary [dict keys $domains]] {
+  foreach inst [serpentine [dict get $domains $domain]] {
+    if {[dict exists $ordered $inst]} { continue }
+    if {[dict exists $first_stage $inst]} { set inst [dict get $first_stage $inst] }
+    if {[dict exists $tracker_bank $inst]} {
+      set run [serpentine [dict get $trackers [dict get $tracker_bank $inst]]]
+    } elseif {[dict exists $second_stage $inst]} {
+      set run [list $inst [dict get $second_stage $inst]]
+    } else {
+      set run [list $inst]
+    }
+    foreach member $run {
+      lappend order $member
+      dict set ordered $member 1
+    }
+  }
+}
+
+# CHAINS
+# Where a cut falls between the two stages of a synchronizer, the flop ahead of the pair moves to the
+# head of the next chain, so that lengths stay balanced.
+set short_length [expr {$flop_count / $chain_count}]
+set long_chains [expr {$flop_count % $chain_count}]
+set cut 0
+set cuts {}
+for {set k 0} {$k < $chain_count - 1} {incr k} {
+  incr cut [expr {$short_length + ($k < $long_chains)}]
+  if {[dict exists $second_stage [lindex $order $cut-1]]} {
+    set order [lreplace $order $cut-2 $cut [lindex $order $cut-1] [lindex $order $cut] [lindex $order $cut-2]]
+  }
+  lappend cuts $cut
+}
+set chains {}
+set start 0
+foreach cut [concat $cuts [list $flop_count]] {
+  lappend chains [lrange $order $start $cut-1]
+  set start $cut
+}
+
+# TEST CONTROL
+# The flow's constraints hold scan_en and scan_mode constant, so repair_design leaves their nets alone.
+# Both get trees of buffers here, to keep every net within the Liberty fanout limit of eight.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+dict for {inst domain} $domain_of {
+  [$inst findITerm SCE] connect $scan_en_net
+}
+set leaf_master [$db findMaster sg13g2_buf_2]
+set trunk_master [$db findMaster sg13g2_buf_4]
+foreach port {scan_en scan_mode} {
+  set loads [llength [[[$block findBTerm $port] getNet] getITerms]]
+  set buffers [buffer_tree $block $port $leaf_master $trunk_master]
+  utl::report "Scan control $port: $loads loads, $buffers buffers"
+}
+
+# STITCHING
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set latch_count 0
+set report {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set chain [lindex $chains $k]
+
+  # SCAN INPUT
+  # Each scan port has a buffer beside the chain's end flop, which drives the long wire to the port.
+  set scan_in [$block findBTerm "scan_in\[$k\]"]
+  set scan_in_net [$scan_in getNet]
+  if {$scan_in_net eq "NULL"} {
+    set scan_in_net [odb::dbNet_create $block "scan_in\[$k\]"]
+    $scan_in connect $scan_in_net
+  }
+  set buffer [odb::dbInst_create $block $leaf_master "scan_in_buffer_$k"]
+  $buffer setLocation {*}[[lindex $chain 0] getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $scan_in_net
+  set net [odb::dbNet_create $block "scan_in_${k}_buffered"]
+  [$buffer findITerm X] connect $net
+
+  set previous "NULL"
+  set position 0
+  set crossings {}
+  set entries 0
+  set wire 0
+  foreach inst $chain {
+    lassign [$inst getLocation] x1 y1
+    if {$previous ne "NULL"} {
+      lassign [$previous getLocation] x0 y0
+      incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {[dict exists $tracker_bank $inst] && ![dict exists $tracker_bank $previous]} { incr entries }
+    }
+
+    # LOCKUP LATCH
+    # The latch is transparent while the launching clock is low, so the capturing flop receives the
+    # launching flop's old value for half a test period whatever the skew between the domains.
+    if {$previous ne "NULL" && [dict get $domain_of $previous] ne [dict get $domain_of $inst]} {
+      set name "scan_lockup_${k}_[llength $crossings]"
+      set latch [odb::dbInst_create $block $latch_master $name]
+      set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+      foreach cell [list $latch $tie] {
+        $cell setLocation $x0 $y0
+        $cell setPlacementStatus PLACED
+      }
+      set tie_net [odb::dbNet_create $block "${name}_reset_b"]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block "${name}_q"]
+      [$latch findITerm Q] connect $net
+      lappend crossings "[dict get $domain_of $previous] to [dict get $domain_of $inst]"
+      incr latch_count
+    }
+
+    [$inst findITerm SCD] connect $net
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_q_${k}_$position"]
+      $q connect $net
+    }
+    set previous $inst
+    incr position
+  }
+
+  # SCAN OUTPUT
+  # The tie cell that held scan_out low goes.
+  set scan_out_net [[$block findBTerm "scan_out\[$k\]"] getNet]
+  foreach iterm [$scan_out_net getITerms] {
+    set driver [$iterm getInst]
+    if {![string match "*tielo*" [[$driver getMaster] getName]]} {
+      utl::error FLW 915 "scan_out\[$k\] is driven by [$driver getName], not by a tie cell."
+    }
+    odb::dbInst_destroy $driver
+  }
+  set buffer [odb::dbInst_create $block $leaf_master "scan_out_buffer_$k"]
+  $buffer setLocation {*}[$previous getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $scan_out_net
+
+  lappend report [format "Scan chain %d: %d flops, %.1f mm, %s, %d lockup latches, %d tracker runs entered from a flop%s" \
+    $k [llength $chain] [expr {$wire / 1000.0 / [$block getDbUnitsPerMicron]}] \
+    [join [lsort -unique [lmap inst $chain {dict get $domain_of $inst}]] " "] \
+    [llength $crossings] $entries [expr {[llength $crossings] ? ", crossings [join $crossings {, }]" : ""}]]
+}
+
+# REPORT
+dict for {domain insts} $domains {
+  utl::report "Scan domain $domain: [llength $insts] flops"
+}
+foreach line $report { utl::report $line }
+utl::report "Scan chains: $flop_count flops in $chain_count chains, $latch_count lockup latches"

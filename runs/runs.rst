@@ -1,0 +1,41 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with 5% OCV and the setup uncertainty, in ns. Hold is the worst hold slack over both corners. Runs before the clock tree use ideal clocks and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (clk_core)
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - r01
+     - 0a1a216
+     - detailed placement, NCAND = 4
+     - +0.11
+     - 0
+     - not judged
+     - 
+     - 
+     - 78,479
+     - 1,121,199
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - c1c9997
+     - detailed placement, NCAND = 3
+     - +0.433
+     - 0
+     - -0.546 (ideal clocks)
+     - 
+     - 
+     - 73,275
+     - 1,065,156
+     - ``r02_ncand3_place.rst``

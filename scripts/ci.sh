@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Runs every CI step, keeps going after a failure, and closes with the pass and fail counts.
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL"
+  fi
+}
+
+verdict() {
+  local log=$1
+  tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" 2>&1 | tee "$log"
+  verdict "$log"
+}
+
+mkdir -p build/ci
+
+step model python3 model/nw_model.py
+step cases python3 model/gen_cases.py --check
+step function signoff_step build/ci/function.log signoff/narwhal_hst.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+step place make place-gp
+step early signoff_step build/ci/early.log signoff/narwhal_hst.toml --early "$(make -s placed-odb)" --out build/signoff/ci_early
+step floorplan make check-floorplan
+step xcheck scripts/xcheck.sh --self-test
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,51 @@
+# Narwhal-HST
+
+Narwhal-HST is the partial-histogram engine of an automotive scanning lidar receiver. One block serves the 16 zones of one half of a scan column: four converter lanes deliver 13-bit timestamps (250 ps bins over a 2.048 us shot), every timestamp updates its zone's 256-bin coarse histogram and, inside one of the zone's two fine windows, a 64-bin fine histogram. At frame end the block streams each zone's best coarse bins and its fine windows to the peak-extraction DSP and clears both histograms. It is one flat block on IHP SG13G2 at 120 MHz, with eight two-port SRAMs and three clocks.
+
+![placed layout](runs/r02_place.png)
+
+The block is **not signed off**. The figures below come from the runs named in the table, at the commits given there.
+
+## Targets and results
+
+| target | requirement | measured | run, commit |
+|---|---|---|---|
+| clock | 120 MHz (8.333 ns) at the slow corner | placed WNS +0.433 ns on clk_core | r02, c1c9997 |
+| throughput | 400 M/s with zones spread | 400 M/s (bench, LANDED register) | bench, c1c9997 |
+| readout | at most 600 cycles | 543 cycles | bench, c1c9997 |
+| cells | about 30,000 placed | 73,275 placed at NCAND = 3 | r02, c1c9997 |
+| utilization | 52% at the floorplan | 52.1% | r02, c1c9997 |
+| insertion delay | at most 2.7 ns | not measured yet | |
+| skew per domain | at most 0.8 ns with offsets | not measured yet | |
+| port registers | within 0.3 ns | not measured yet | |
+| skew schedule | each offset within 150 ps | not measured yet | |
+| hold buffers | under 8% of cell area | not measured yet | |
+| static IR drop | 3% per rail | not measured yet | |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `narwhal_hst` |
+| `tb/` | self-checking testbench and the four-state check |
+| `model/` | Python reference model and the generator of `tests/cases/` |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS configuration and our hooks (floorplan, grid, scan, clock tree) |
+| `signoff/` | sign-off configuration and the locked limits |
+| `scripts/` | own checks and reports |
+| `doc/` | specification, interface, verification notes, design review |
+| `runs/` | table of runs and their records |
+
+## Tools
+
+The project needs the `signoff` command of this machine (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`. Only `SIGNOFF PASS` from `signoff run signoff/narwhal_hst.toml` signs the block off.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model self-test, case check, sign-off of lock, design, bench and mutants, the flow through global placement, the early sign-off on the placed database and the floorplan check |
+| `make place` | synthesis, floorplan and placement under `build/flow` |
+| `scripts/xcheck.sh --self-test` | four-state Icarus check of the control outputs after reset |
+
+`build/` holds every result and is never committed.
