@@ -41,3 +41,29 @@ xcheck:
 
 scan-shift:
 	scripts/scan_shift.sh
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, since with several corners loaded the fast view
+# would take the slow clock-to-output delays.
+VIEWS ?= build/views
+.PHONY: views
+views:
+	$(ORFS) finish
+	for corner in fast typ slow; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/narwhal_hst.lef $(VIEWS)/
+	cp $(RESULTS)/narwhal_hst_fast.lib $(RESULTS)/narwhal_hst_typ.lib $(RESULTS)/narwhal_hst_slow.lib $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc flow/skew_schedule.csv $(VIEWS)/
+
+# SIGN-OFF
+# Rebuilds the block to GDS, runs the sign-off command and the project's own checks.
+SIGNOFF_OUT ?= build/signoff/narwhal_hst
+.PHONY: signoff own-checks
+signoff: views
+	signoff run signoff/narwhal_hst.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) -v | tee build/signoff.log
+	$(MAKE) own-checks
+
+own-checks:
+	scripts/xcheck.sh --self-test
+	scripts/scan_shift.sh $(SIGNOFF_OUT)/layout/final.v
+	RESULTS=$(RESULTS) SPEF_DIR=$(SIGNOFF_OUT)/parasitics openroad -exit -no_init -threads 4 scripts/clock_check.tcl

@@ -75,16 +75,18 @@ set_max_delay 5.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # SCAN PORTS
+# The chains carry data only in shift, but the ports keep a budget here too, since the last flop of
+# each chain also drives its scan output.
+set_input_delay {*}$core_reference -max 4.0 [get_ports scan_in*]
+set_input_delay {*}$core_reference -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_reference -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
+# A chain that ends on a clk_tdc flop meets the clk_core budget at its port only by chance of phase. In
+# this mode the chains are idle, so that crossing carries no data and is not timed.
+set_false_path -from [get_clocks clk_tdc] -to [get_ports scan_out*]
 if {[info exists ::env(NARWHAL_SCAN_FREE)]} {
-  set_input_delay {*}$core_reference -max 4.0 [get_ports {scan_in* scan_en scan_mode}]
-  set_input_delay {*}$core_reference -min 0.0 [get_ports {scan_in* scan_en scan_mode}]
-  set_output_delay {*}$core_reference -max 4.0 [get_ports scan_out*]
-  set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
-} else {
-  # The chains carry data only in shift, where scan_in and scan_out are timed against the test clock.
-  set_false_path -from [get_ports scan_in*]
-  # The chains carry data only in shift, where scan_in and scan_out are timed against the test clock.
-  set_false_path -to [get_ports scan_out*]
+  set_input_delay {*}$core_reference -max 4.0 [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core_reference -min 0.0 [get_ports {scan_en scan_mode}]
 }
 
 # CONVERTER CROSSINGS

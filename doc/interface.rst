@@ -98,7 +98,7 @@ Each lane has a signed offset (register ``LANE_OFFSET``) that is added to the ti
 
 A timestamp is counted in a frame when it leaves its lane FIFO while the frame is open. Timestamps that leave while no frame is open are dropped and counted in ``DROP_IDLE``. So that a frame's content is exact, the lanes must carry no valid timestamp in the 200 ns before ``seq_frame_start`` and in the 500 ns before ``seq_frame_end``. Outside these guard windows every timestamp that is not dropped for range or a full FIFO is counted in exactly one frame.
 
-Each lane FIFO holds 16 entries. A timestamp that finds its FIFO full is dropped and counted in that lane's ``DROP_FULL`` counter. With zones spread over the four banks the block accepts four timestamps per ``clk_tdc`` cycle indefinitely (400 M/s).
+Each lane FIFO holds 16 entries. A timestamp that finds its FIFO full is dropped and counted in that lane's ``DROP_FULL`` counter. Zone z is served by bank z mod 4, and each bank starts at most one update per ``clk_core`` cycle. With the four lanes of every ``clk_tdc`` cycle on four different banks the block accepts four timestamps per ``clk_tdc`` cycle indefinitely (400 M/s).
 
 Shot markers
 ------------

@@ -1,4 +1,4 @@
-include = "signoff/narwhal_hst.limits.toml"
+include = ["signoff/narwhal_hst.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
@@ -35,6 +35,8 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
