@@ -13,14 +13,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROL
-# The flow sets NARWHAL_SCAN_FREE and leaves both test inputs free, so that repair also sees the shift
-# paths from flop to flop. Sign-off reads this file without it.
+# The flow sets NARWHAL_SCAN_FREE and leaves the scan enable free, so that hold repair also sees the
+# shift paths from flop to flop. Sign-off reads this file without it.
 if {![info exists ::env(NARWHAL_SCAN_FREE)]} {
   # Functional mode holds the scan enable low, so every scan flop captures its functional input.
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode holds test mode low, so the reset synchronizers drive their domains and the SRAMs are enabled.
-  set_case_analysis 0 [get_ports scan_mode]
 }
+# Functional mode holds test mode low, so the reset synchronizers drive their domains and the SRAMs are enabled.
+set_case_analysis 0 [get_ports scan_mode]
 
 # DRIVERS AND LOADS
 # West and east neighbours abut the block: a buf_4 driver and 10 fF (one input pin and a short wire).
@@ -85,8 +85,8 @@ set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
 # this mode the chains are idle, so that crossing carries no data and is not timed.
 set_false_path -from [get_clocks clk_tdc] -to [get_ports scan_out*]
 if {[info exists ::env(NARWHAL_SCAN_FREE)]} {
-  set_input_delay {*}$core_reference -max 4.0 [get_ports {scan_en scan_mode}]
-  set_input_delay {*}$core_reference -min 0.0 [get_ports {scan_en scan_mode}]
+  # The scan enable settles long before a shift edge, so the flow gives it no delay outside the block.
+  set_input_delay {*}$core_reference 0.0 [get_ports scan_en]
 }
 
 # CONVERTER CROSSINGS
