@@ -87,6 +87,9 @@ set_false_path -from [get_clocks clk_tdc] -to [get_ports scan_out*]
 if {[info exists ::env(NARWHAL_SCAN_FREE)]} {
   # The scan enable settles long before a shift edge, so the flow gives it no delay outside the block.
   set_input_delay {*}$core_reference 0.0 [get_ports scan_en]
+  # The flow times the scan enable and scan inputs against clk_core, which has no fixed phase to
+  # clk_tdc. Their arrival at clk_tdc flops is timed in the shift mode, against the one test clock.
+  set_false_path -from [get_ports {scan_en scan_in*}] -to [get_clocks clk_tdc]
 }
 
 # CONVERTER CROSSINGS
