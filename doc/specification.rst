@@ -214,3 +214,8 @@ Budgets
      - insertion at most 2.7 ns; per-domain spread at most 0.8 ns with offsets; port registers within 0.3 ns; offsets within 0.15 ns; hold buffers under 8% of cell area
    * - IR
      - 3% static per rail
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1503f83. The bench passes all eleven runs on it, the mutation check catches 28 of 30 and 17 of 20 mutants, and coverage is 99.8% of lines and 98.9% of branches. Any later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, written in its commit.

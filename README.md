@@ -4,7 +4,7 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 ![placed layout](runs/r02_place.png)
 
-The block is **not signed off**. The figures below come from the runs named in the table, at the commits given there.
+The RTL is frozen at commit 1503f83 (see the specification, section RTL freeze). The block is **not signed off**. The figures below come from the runs named in the table, at the commits given there.
 
 ## Targets and results
 
