@@ -61,9 +61,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # CLOCK TREE
 # The Liberty fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_CLUSTER_DIAMETER = 100
+# Our hook runs on both sides of the tree builder: before it, the SRAM clock pins leave the clock nets;
+# after it, the skew schedule is built, the constraints are read again and timing is repaired.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING AND FILL
