@@ -66,4 +66,5 @@ signoff: views
 own-checks:
 	scripts/xcheck.sh --self-test
 	scripts/scan_shift.sh $(SIGNOFF_OUT)/layout/final.v
-	RESULTS=$(RESULTS) SPEF_DIR=$(SIGNOFF_OUT)/parasitics openroad -exit -no_init -threads 4 scripts/clock_check.tcl
+	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+		openroad -exit -no_init -no_splash -threads 4 scripts/clock_check.tcl

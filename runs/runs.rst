@@ -39,3 +39,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 73,275
      - 1,065,156
      - ``r02_ncand3_place.rst``
+   * - r03
+     - 7bf29ba
+     - GDS, stock clock tree
+     - -2.121 (flow's extraction)
+     - -118.14
+     - -0.126 (fast, flow's extraction)
+     - 0
+     - 0 (router)
+     - 79,040
+     - 1,209,203
+     - ``r03_first_route.rst``

@@ -20,7 +20,9 @@ if {![string match 3_* $stage]} {
 }
 read_sdc $results/$stage.sdc
 source $platform/setRC.tcl
-if {[string match 5_* $stage] || [string match 6_* $stage]} {
+if {[file exists $results/$stage.spef]} {
+  read_spef $results/$stage.spef
+} elseif {[string match 5_* $stage] || [string match 6_* $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
