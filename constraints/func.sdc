@@ -84,41 +84,17 @@ set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
 # A chain that ends on a clk_tdc flop meets the clk_core budget at its port only by chance of phase. In
 # this mode the chains are idle, so that crossing carries no data and is not timed.
 set_false_path -from [get_clocks clk_tdc] -to [get_ports scan_out*]
+# Likewise a chain that starts on a clk_tdc flop receives scan_in against clk_core at no fixed phase.
+# The scan inputs are timed against the one test clock in the shift mode.
+set_false_path -from [get_ports scan_in*] -to [get_clocks clk_tdc]
 if {[info exists ::env(NARWHAL_SCAN_FREE)]} {
   # The scan enable settles long before a shift edge, so the flow gives it no delay outside the block.
   set_input_delay {*}$core_reference 0.0 [get_ports scan_en]
-  # The flow times the scan enable and scan inputs against clk_core, which has no fixed phase to
-  # clk_tdc. Their arrival at clk_tdc flops is timed in the shift mode, against the one test clock.
-  set_false_path -from [get_ports {scan_en scan_in*}] -to [get_clocks clk_tdc]
+  # The flow times the scan enable against clk_core, which has no fixed phase to clk_tdc. Its arrival
+  # at clk_tdc flops is timed in the shift mode, against the one test clock.
+  set_false_path -from [get_ports scan_en] -to [get_clocks clk_tdc]
 }
 
 # CONVERTER CROSSINGS
-# Registers of the capture clock that sample registers of the launch clock.
-proc crossing_endpoints {launch capture} {
-  set capture_pins {}
-  foreach pin [all_registers -clock $capture -data_pins] {
-    dict set capture_pins [get_full_name $pin] 1
-  }
-  set endpoints {}
-  foreach pin [get_fanout -flat -endpoints_only -from [all_registers -clock $launch -output_pins]] {
-    if {[dict exists $capture_pins [get_full_name $pin]]} { lappend endpoints $pin }
-  }
-  return $endpoints
-}
-
-set tdc_to_core [crossing_endpoints clk_tdc clk_core]
-set core_to_tdc [crossing_endpoints clk_core clk_tdc]
-
-# Paths from clk_tdc end at two-flop synchronizers (Gray write pointers, drop counts, the write-side flush)
-# or at a lane's C0 register, which reads a FIFO entry only after its write pointer has passed a
-# synchronizer. A bound under one core period keeps the bits of a Gray word within one sampling edge of
-# each other and the entry settled before it is read.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_tdc] -to $tdc_to_core
-# The first synchronizer stage may go metastable and a FIFO entry is held until its read, so these
-# endpoints have no hold requirement.
-set_false_path -hold -from [get_clocks clk_tdc] -to $tdc_to_core
-
-# Paths from clk_core end at the two-flop synchronizers of the Gray read pointers, bounded as above.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_tdc
-# The first synchronizer stage may go metastable, so it has no hold requirement.
-set_false_path -hold -from [get_clocks clk_core] -to $core_to_tdc
+# Shared with the shift mode, where the same paths cross between the three test clocks.
+source [file join [file dirname [info script]] crossings.sdc]

@@ -63,3 +63,8 @@ set reset_ports [get_ports {rst_core_n rst_cfg_n rst_tdc_n}]
 set_max_delay 20.0 -ignore_clock_latency -from $reset_ports
 # The tester changes the resets only between shift sequences, so they have no hold requirement.
 set_false_path -hold -from $reset_ports
+
+# CONVERTER CROSSINGS
+# The synchronizers' functional inputs see the same paths between the test clocks. With the scan enable
+# high their flops take the scan input, so the bounds and hold exceptions of the functional mode apply.
+source [file join [file dirname [info script]] crossings.sdc]

@@ -1,5 +1,7 @@
 include = ["signoff/narwhal_hst.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# About 79,000 cells on a 3.9 mm2 die, so every tool gets four times its usual time.
+patience = 4
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
@@ -79,6 +81,12 @@ reason = "registers are word aligned, and no writable field lies above bit 16"
 scheme = "synchroniser"
 from = ["u_lane*.u_fifo.wr_gray", "u_lane*.u_fifo.wr_bin", "u_lane*.u_fifo.rd_gray", "u_lane*.u_fifo.rd_bin", "u_lane*.drop_gray", "u_lane*.drop_count"]
 reason = "Gray pointers and Gray drop counts through two-flop synchronizers; synthesis merges each Gray word's top bit with its binary count"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane*.lane_word", "u_lane*.lane_shot", "u_lane*.u_fifo.entry", "u_lane*.u_fifo.wr_bin", "u_lane*.u_fifo.wr_gray", "u_lane*.drop_count", "u_lane*.drop_gray"]
+to = ["scan_out"]
+reason = "a scan chain that ends on a clk_tdc flop reaches scan_out, which carries data only in the shift mode"
 
 [[crossing]]
 scheme = "qualified"
