@@ -84,7 +84,7 @@ reason = "Gray pointers and Gray drop counts through two-flop synchronizers; syn
 
 [[crossing]]
 scheme = "other"
-from = ["u_lane*.lane_word", "u_lane*.lane_shot", "u_lane*.u_fifo.entry", "u_lane*.u_fifo.wr_bin", "u_lane*.u_fifo.wr_gray", "u_lane*.drop_count", "u_lane*.drop_gray"]
+from = ["u_lane*.lane_word", "u_lane*.u_fifo.entry"]
 to = ["scan_out"]
 reason = "a scan chain that ends on a clk_tdc flop reaches scan_out, which carries data only in the shift mode"
 
