@@ -101,9 +101,9 @@ At frame end the block drains (queues and pipelines empty, at most 40 cycles), t
    * - stream
      - 1 + 18 + 4 + 512 = 535
    * - latency through the readout pipeline
-     - about 10
+     - about 11
    * - total, without back-pressure
-     - at most 585 of the 600 allowed
+     - at most 586 of the 600 allowed
 
 Each step of ``NCAND`` adds six candidate beats, so ``NCAND`` above 4 would need an earlier start of the stream.
 

@@ -50,8 +50,8 @@ module nw_readout #(
   localparam logic [2:0] FRAME_CLEARING = 3'd0;
   localparam logic [2:0] FRAME_READOUT  = 3'd4;
 
-  // Beats issued and not yet taken. Four fit in the output register and the skid buffer.
-  localparam logic [2:0] CREDITS = 3'd4;
+  // Beats issued and not yet taken. Five fit in the output register and the skid buffer.
+  localparam logic [2:0] CREDITS = 3'd5;
 
   logic        start_pending;
   logic        active;
@@ -71,19 +71,24 @@ module nw_readout #(
   logic [8:0]  s1_index;
   logic        s2_valid;
   logic        s2_last;
-  logic [1:0]  s2_phase;
-  logic [8:0]  s2_index;
+  logic        s2_header;                  // one-hot beat select
+  logic [CAND_BEATS-1:0] s2_cand;
+  logic [3:0]  s2_base;
+  logic [3:0]  s2_fine;
   logic [63:0] beat_value;
+  logic        s3_valid;
+  logic        s3_last;
+  logic [63:0] s3_data;
 
   logic [CAND_BITS-1:0] cand_string;
   logic [255:0]         base_string;
   logic [63:0]          header_beat;
 
-  logic [2:0][63:0] skid_data;
-  logic [2:0]       skid_last;
+  logic [3:0][63:0] skid_data;
+  logic [3:0]       skid_last;
   logic [1:0]       skid_head;
   logic [1:0]       skid_tail;
-  logic [1:0]       skid_count;
+  logic [2:0]       skid_count;
   logic             load_output;
   logic             skid_pop;
   logic             skid_push;
@@ -175,8 +180,9 @@ module nw_readout #(
   assign fine_rd_pair = index[6:0];
 
   // BEAT PIPELINE
-  // A bank returns fine data two cycles after fine_rd_en, from its own capture flops, so every
-  // beat is formed in stage 2 and goes straight into the output register or the skid buffer.
+  // A bank returns fine data two cycles after fine_rd_en, from its own capture flops. The sources
+  // are spread over the bank channels, so stage 2 only selects the beat, with a select decoded
+  // one-hot in stage 1, and stage 3 registers it before the output register and the skid buffer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -185,8 +191,13 @@ module nw_readout #(
       s1_index <= 9'd0;
       s2_valid <= 1'b0;
       s2_last <= 1'b0;
-      s2_phase <= PHASE_HEADER;
-      s2_index <= 9'd0;
+      s2_header <= 1'b0;
+      s2_cand <= '0;
+      s2_base <= 4'd0;
+      s2_fine <= 4'd0;
+      s3_valid <= 1'b0;
+      s3_last <= 1'b0;
+      s3_data <= 64'd0;
     end else begin
       s1_valid <= issue;
       s1_last <= issue && issue_last;
@@ -194,29 +205,38 @@ module nw_readout #(
         s1_phase <= phase;
         s1_index <= index;
       end
+
+      // The selects are zero between beats, so the select tree and stage 3 stay quiet while the banks count.
       s2_valid <= s1_valid;
       s2_last <= s1_last;
-      if (s1_valid) begin
-        s2_phase <= s1_phase;
-        s2_index <= s1_index;
-      end
+      s2_header <= s1_valid && s1_phase == PHASE_HEADER;
+      s2_cand <= s1_valid && s1_phase == PHASE_CAND ? CAND_BEATS'(1) << s1_index : '0;
+      s2_base <= s1_valid && s1_phase == PHASE_BASE ? 4'b0001 << s1_index[1:0] : 4'b0000;
+      s2_fine <= s1_valid && s1_phase == PHASE_FINE ? 4'b0001 << s1_index[8:7] : 4'b0000;
+
+      s3_valid <= s2_valid;
+      s3_last <= s2_last;
+      s3_data <= beat_value;
     end
   end
 
+  // Beat select
   always_comb begin
-    case (s2_phase)
-      PHASE_HEADER: beat_value = header_beat;
-      PHASE_CAND:   beat_value = cand_string[64 * s2_index +: 64];
-      PHASE_BASE:   beat_value = base_string[64 * s2_index[1:0] +: 64];
-      default:      beat_value = fine_rd_data[s2_index[8:7]];
-    endcase
+    beat_value = s2_header ? header_beat : 64'd0;
+    for (int j = 0; j < CAND_BEATS; j++) begin
+      beat_value = beat_value | (s2_cand[j] ? cand_string[64 * j +: 64] : 64'd0);
+    end
+    for (int b = 0; b < 4; b++) begin
+      beat_value = beat_value | (s2_base[b] ? base_string[64 * b +: 64] : 64'd0);
+      beat_value = beat_value | (s2_fine[b] ? fine_rd_data[b] : 64'd0);
+    end
   end
 
   // OUTPUT REGISTER AND SKID BUFFER
   // The skid buffer is never full when a beat arrives, because issue is limited by the credit count.
   assign load_output = !dsp_valid || dsp_ready;
-  assign skid_pop = load_output && skid_count != 2'd0;
-  assign skid_push = s2_valid && !(load_output && skid_count == 2'd0);
+  assign skid_pop = load_output && skid_count != 3'd0;
+  assign skid_push = s3_valid && !(load_output && skid_count == 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,14 +244,14 @@ module nw_readout #(
       dsp_last <= 1'b0;
       dsp_data <= 64'd0;
     end else if (load_output) begin
-      if (skid_count != 2'd0) begin
+      if (skid_count != 3'd0) begin
         dsp_valid <= 1'b1;
         dsp_last <= skid_last[skid_head];
         dsp_data <= skid_data[skid_head];
-      end else if (s2_valid) begin
+      end else if (s3_valid) begin
         dsp_valid <= 1'b1;
-        dsp_last <= s2_last;
-        dsp_data <= beat_value;
+        dsp_last <= s3_last;
+        dsp_data <= s3_data;
       end else begin
         dsp_valid <= 1'b0;
         dsp_last <= 1'b0;
@@ -242,26 +262,26 @@ module nw_readout #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_data <= '0;
-      skid_last <= 3'd0;
+      skid_last <= 4'd0;
       skid_head <= 2'd0;
       skid_tail <= 2'd0;
-      skid_count <= 2'd0;
+      skid_count <= 3'd0;
     end else begin
       if (skid_push) begin
-        skid_data[skid_tail] <= beat_value;
-        skid_last[skid_tail] <= s2_last;
-        skid_tail <= skid_tail == 2'd2 ? 2'd0 : skid_tail + 2'd1;
+        skid_data[skid_tail] <= s3_data;
+        skid_last[skid_tail] <= s3_last;
+        skid_tail <= skid_tail + 2'd1;
       end
       if (skid_pop) begin
-        skid_head <= skid_head == 2'd2 ? 2'd0 : skid_head + 2'd1;
+        skid_head <= skid_head + 2'd1;
       end
-      skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+      skid_count <= skid_count + {2'd0, skid_push} - {2'd0, skid_pop};
     end
   end
 
   // END OF FRAME
   // The state clear is issued with the last beat in stage 2, whose fine data and valid bits are
-  // already in the bank's capture flops.
+  // already in the bank's capture flops. Stage 3 takes that data on the edge that clears the bank.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_clear <= 1'b0;
