@@ -69,22 +69,22 @@ First review
      - The SRAM read budget left out the capture flop's setup and OCV on the unshared clock branches.
      - minor
      - Budget restated to 0.57 ns for wire plus the SRAM clock offset.
-     - placed and routed setup at the slow corner, ``runs/``
+     - r03, routed, sign-off extraction at the slow corner with 5% OCV: +0.435 ns (512x32) and +1.678 ns (256x32) from DOUT to the capture flops, with no SRAM offset yet
    * - R12
      - Offsets of -0.40 and +0.20 ns with 0.10 ns tolerance filled the 0.8 ns domain skew exactly.
      - minor
      - Offsets of -0.35 and +0.15 ns, worst spread 0.70 ns.
-     - skew-schedule and domain-skew scripts on the routed tree
+     - ``scripts/clock_check.tcl``: r04 after the tree, core skew 0.677 ns with offsets, offsets within 0.067 ns; the routed check waits for r05
    * - R13
      - SRAM input hold is worst at the slow corner, and the tree-made offset shrinks at the fast corner.
      - minor
      - Hold budget derived at the slow corner, about one delay cell per SRAM input.
-     - hold at both corners, hold-buffer area script
+     - r03 sign-off hold: -0.032 ns (slow) and -0.054 ns (fast) at SRAM inputs, listed as pending; hold buffers 1.95% (r03) and 0.55% (r04)
    * - R14
      - The outline was sized from plain flops, giving 56% utilization.
      - minor
      - Core sized from the scan-inserted netlist by the floorplan script.
-     - first synthesis and floorplan, ``runs/``
+     - r01 and r02: 66,393 synthesized cells at NCAND = 3, core 2328.5 x 1663.2 um at 52.1%
 
 Second review
 -------------

@@ -218,4 +218,4 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1503f83. The bench passes all eleven runs on it, the mutation check catches 28 of 30 and 17 of 20 mutants, and coverage is 99.8% of lines and 98.9% of branches. Any later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, written in its commit.
+The RTL is frozen at commit 1503f83. The bench passes all eleven runs on it, the mutation check catches 28 of 30 and 17 of 20 mutants, and coverage is 99.8% of lines and 98.9% of branches. Any later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, written in its commit. Since the freeze, ``nw_readout`` gained a register stage on its beat path (commit 6a527eb), because the routed run r03 failed setup there by 3.0 ns.

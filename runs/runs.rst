@@ -50,3 +50,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 79,040
      - 1,209,203
      - ``r03_first_route.rst``
+   * - r04
+     - f160cdc
+     - clock tree with the skew schedule (stopped in global routing)
+     - +0.294 (placement parasitics)
+     - 0
+     - +0.049 (fast)
+     - 
+     - 
+     - 
+     - 1,162,985
+     - ``r04_tree_hook.rst``
