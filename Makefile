@@ -53,7 +53,7 @@ views:
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/narwhal_hst.lef $(VIEWS)/
 	cp $(RESULTS)/narwhal_hst_fast.lib $(RESULTS)/narwhal_hst_typ.lib $(RESULTS)/narwhal_hst_slow.lib $(VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc flow/skew_schedule.csv $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc flow/skew_schedule.csv $(VIEWS)/
 
 # SIGN-OFF
 # Rebuilds the block to GDS, runs the sign-off command and the project's own checks.

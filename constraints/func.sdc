@@ -97,4 +97,9 @@ if {[info exists ::env(NARWHAL_SCAN_FREE)]} {
 
 # CONVERTER CROSSINGS
 # Shared with the shift mode, where the same paths cross between the three test clocks.
-source [file join [file dirname [info script]] crossings.sdc]
+# The flow reads a copy of this file from its results folder, so it names the constraints folder.
+if {[info exists ::env(NARWHAL_CONSTRAINTS)]} {
+  source [file join $::env(NARWHAL_CONSTRAINTS) crossings.sdc]
+} else {
+  source [file join [file dirname [info script]] crossings.sdc]
+}

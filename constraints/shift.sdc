@@ -67,4 +67,9 @@ set_false_path -hold -from $reset_ports
 # CONVERTER CROSSINGS
 # The synchronizers' functional inputs see the same paths between the test clocks. With the scan enable
 # high their flops take the scan input, so the bounds and hold exceptions of the functional mode apply.
-source [file join [file dirname [info script]] crossings.sdc]
+# The flow reads a copy of this file from its results folder, so it names the constraints folder.
+if {[info exists ::env(NARWHAL_CONSTRAINTS)]} {
+  source [file join $::env(NARWHAL_CONSTRAINTS) crossings.sdc]
+} else {
+  source [file join [file dirname [info script]] crossings.sdc]
+}

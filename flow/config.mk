@@ -10,6 +10,7 @@ RTL_DIR ?= $(PROJECT_DIR)/rtl
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export NARWHAL_CONSTRAINTS = $(PROJECT_DIR)/constraints
 # The flow leaves scan_en and scan_mode free, so that shift paths get hold repair too.
 export NARWHAL_SCAN_FREE = 1
 
