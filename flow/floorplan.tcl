@@ -75,7 +75,10 @@ set column_x [list $west_width [expr {$west_width + $column_width + $spine_width
 set spine_x [expr {$west_width + $column_width}]
 
 set middle [snap [expr {$core_height / 2}] $row_height]
-set channel [expr {$core_height - $coarse_height - $middle - $fine_height}]
+# The two fine SRAMs of a column keep two rows between their back edges. Abutted, their Metal2 and
+# N-well shapes broke the spacing rules M2.b and NW.b1 along the shared edge.
+set half_gap $row_height
+set channel [expr {$core_height - $coarse_height - $middle - $half_gap - $fine_height}]
 utl::report [format "Floorplan: west strip %.2f, columns %.2f, spine %.2f, channels %.2f um" \
   $west_width $column_width $spine_width $channel]
 if {$west_width < 100 || $spine_width < 150 || $channel < 150} {
@@ -102,10 +105,10 @@ foreach coarse_item [lsort -dictionary -index 0 $coarse] fine_item [lsort -dicti
   set fine_x [snap [expr {$left + ($column_width - $fine_width) / 2}] $site_width]
   if {$bank % 2 == 0} {
     place_macro -macro_name [lindex $coarse_item 0] -location [list $coarse_x [expr {$core_height - $coarse_height}]] -orientation R0
-    place_macro -macro_name [lindex $fine_item 0] -location [list $fine_x $middle] -orientation MX
+    place_macro -macro_name [lindex $fine_item 0] -location [list $fine_x [expr {$middle + $half_gap}]] -orientation MX
   } else {
     place_macro -macro_name [lindex $coarse_item 0] -location [list $coarse_x 0] -orientation MX
-    place_macro -macro_name [lindex $fine_item 0] -location [list $fine_x [expr {$middle - $fine_height}]] -orientation R0
+    place_macro -macro_name [lindex $fine_item 0] -location [list $fine_x [expr {$middle - $half_gap - $fine_height}]] -orientation R0
   }
 }
 foreach item [concat $coarse $fine] {
@@ -119,7 +122,7 @@ set pin_halo 20.0
 set side_halo 10.0
 set strips [list \
   [list [expr {$core_height - $coarse_height - $pin_halo}] $core_height] \
-  [list [expr {$middle - $fine_height - $pin_halo}] [expr {$middle + $fine_height + $pin_halo}]] \
+  [list [expr {$middle - $half_gap - $fine_height - $pin_halo}] [expr {$middle + $half_gap + $fine_height + $pin_halo}]] \
   [list 0 [expr {$coarse_height + $pin_halo}]]]
 foreach left $column_x {
   foreach strip $strips {

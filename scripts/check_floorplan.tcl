@@ -115,6 +115,8 @@ proc macro_at {macros x1 y1 x2 y2 skip} {
 # Cells in the keep-outs are judged only on a legal placement: global placement still overlaps them.
 set legal [expr {![catch {check_placement} message]}]
 set halo [expr {round($pin_halo * $dbu)}]
+# The fine SRAMs of a column sit within a few rows of each other, back to back.
+set back_gap [expr {round(10.0 * $dbu)}]
 set side [expr {round($side_halo * $dbu)}]
 set channel [expr {round($channel_minimum * $dbu)}]
 foreach inst $macros {
@@ -132,12 +134,12 @@ foreach inst $macros {
     set channel_box [list [$box xMin] [expr {[$box yMin] - $channel}] [$box xMax] [$box yMin]]
     set halo_box [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]]
     set back_edge [$box yMax]
-    set back_box [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + 1}]]
+    set back_box [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $back_gap}]]
     set at_die [expr {[$box yMax] == [$die yMax]}]
   } else {
     set channel_box [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $channel}]]
     set halo_box [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]]
-    set back_box [list [$box xMin] [expr {[$box yMin] - 1}] [$box xMax] [$box yMin]]
+    set back_box [list [$box xMin] [expr {[$box yMin] - $back_gap}] [$box xMax] [$box yMin]]
     set at_die [expr {[$box yMin] == [$die yMin]}]
   }
   set in_core [expr {[lindex $channel_box 1] >= [$die yMin] && [lindex $channel_box 3] <= [$die yMax]}]
