@@ -54,5 +54,24 @@ One more register stage between the beat multiplexer and the output register, so
 
 Not checked here: the skew targets (the tool's own tree has no schedule), and any figure at sign-off's own extraction, which the sign-off run of this database gives.
 
+Sign-off
+--------
+
+``signoff run signoff/narwhal_hst.toml -j 8`` on this database (configuration at commit 0d103bc) passed lock, design, bench, size, coverage, mutants, gatesim, structure, equiv, rtl, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, sdc, constrained and exceptions. Its own extraction at the slow corner with 5% OCV::
+
+   fail setup/func/slow_1p08V_125C: -6.4394 ns (at least 0), scan_in[7] to u_lane2/u_fifo/entry[4][16]$_DFFE_PP_/SCD; 606 of 16662 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.053772 ns (at least 0), u_bank3/u_coarse/c5_addr[8]$_DFF_PN0_/Q to u_bank3/u_coarse/u_sram/u_macro/B_ADDR[8]; 19 of 16598 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -0.98598 ns (at least 0), u_lane1/u_fifo/wr_gray[3]$_DFF_PN0_/Q to u_lane1/u_fifo/u_wr_ptr_sync/stage1[3]$_DFF_PN0_/D; 44 of 16225 endpoints miss
+   fail output_hold/shift/slow_1p08V_125C: -0.54117 ns (at least 0), u_cfg_regs/cfg_irq$_DFF_PN0_/Q to cfg_irq; 39 of 112 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 58 pins over; worst u_readout/index[0]$_DFFE_PN0P_/Q 460.5 fF (at most 300)
+   fail slew/func/typ_1p20V_25C: 450.82 ps (at most 150), u_readout/rb_req[3]$_DFF_PN0_/CLK; 4 of 8114 pins over
+   pass drop/VSS: 0.18467 % (at most 3), 2.22 mV; pass drop/VDD: 0.10958 % (at most 3), 1.31 mV
+   pass total: 121.8 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   pass top/narwhal_hst: compared 229605 instances, 79711 nets and 275 ports
+
+The scan-input miss and the shift-mode hold misses on the synchronizers' functional inputs came from the constraints, which were corrected at commit a0809d8 (shared crossing exceptions, scan inputs not timed into clk_tdc). Timing and crossings run again on the same database with the corrected constraints leave the readout path as the worst setup miss (-3.04 ns) and the hold misses at SRAM inputs, one chain start and the shift-mode cfg outputs; crossings then pass. The DRC deck found 2,070 M2.b and 8 NW.b1 markers, all on y = 831.6 um, where the two fine SRAMs of a column abut; the floorplan now keeps two rows between them. The SRAM read paths at sign-off's slow extraction have +0.435 ns (512x32) and +1.678 ns (256x32) of slack without the SRAM clock offset.
+
+Our own checks on this database: the scan shift simulation of sign-off's final netlist passes all eight chains (1,014 flops each, two lockup latches); ``scripts/clock_check.tcl`` with sign-off's slow extraction passes insertion (2.493 ns max), skew (0.621 ns), port registers (0.187 ns) and hold-buffer area (1.95%), and fails the skew schedule, which the stock tree does not build.
+
 .. image:: r03_final.png
    :width: 600

@@ -8,22 +8,22 @@ The RTL is frozen at commit 1503f83 (see the specification, section RTL freeze).
 
 ## Targets and results
 
-Figures from r02 and r03 are from the flow's own reports (placement parasitics, or the flow's extraction after routing); the clock figures are from `scripts/clock_check.tcl` after the tree with placement parasitics. Sign-off's own figures replace them as its runs complete.
+The first complete sign-off run, on the routed r03 database, passes LVS, IR, routing, antennas, equivalence, gate-level simulation and the function checks. It misses timing (setup on the readout beat path, small hold misses), electrical limits on the readout index, the clock slew of four pins and DRC (markers where the two fine SRAMs abut); `signoff/pending` lists each miss, and the fixes are committed but not yet routed. Figures from r02 and r03 are otherwise from the flow's own reports (placement parasitics, or the flow's extraction after routing); the clock figures are from `scripts/clock_check.tcl` after the tree with placement parasitics. Sign-off's own figures replace them as its runs complete.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| clock | 120 MHz (8.333 ns) at the slow corner | placed WNS +0.433 ns; routed WNS -2.121 ns on the readout beat path (not met) | r02 c1c9997; r03 7bf29ba |
+| clock | 120 MHz (8.333 ns) at the slow corner | placed WNS +0.433 ns; routed WNS -3.04 ns at sign-off on the readout beat path (not met; the readout gained a register stage in 6a527eb, not yet routed) | r02 c1c9997; r03 7bf29ba |
 | throughput | 400 M/s with zones spread | 400 M/s (bench, LANDED register) | bench, 96113b6 |
 | readout | at most 600 cycles | 543 cycles | bench, 96113b6 |
 | cells | about 30,000 placed | 79,040 placed at NCAND = 3 (not met, see r01) | r03, 7bf29ba |
 | utilization | 52% at the floorplan | 52.1% | r02, c1c9997 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna violations | r03, 7bf29ba |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna violations; sign-off DRC 2,078 markers at the fine SRAMs' shared edge (floorplan fixed in 9734bb6) | r03, 7bf29ba |
 | insertion delay | at most 2.7 ns | 2.24 ns (clk_core), 2.03 ns (clk_cfg), 2.00 ns (clk_tdc) after the tree hook, placement parasitics | tree hook on r03's placement, f160cdc |
 | skew per domain | at most 0.8 ns with offsets | 0.68 / 0.09 / 0.06 ns (core / cfg / tdc), same conditions | f160cdc |
 | port registers | within 0.3 ns | 0.20 ns, same conditions | f160cdc |
 | skew schedule | each offset within 150 ps | SRAM pins -0.354 ns (worst 38 ps off), trackers +0.162 ns (worst 67 ps off), same conditions | f160cdc |
 | hold buffers | under 8% of cell area | 0.55% with the tree hook; 1,316 buffers with the stock tree | f160cdc; r03 |
-| static IR drop | 3% per rail | not measured yet | |
+| static IR drop | 3% per rail | 0.18% (VSS), 0.11% (VDD) at 121.8 mW, fed at the 341 TopMetal2 crossings per rail | sign-off of r03, 7bf29ba |
 
 ## Layout of the repository
 
