@@ -61,3 +61,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 
      - 1,162,985
      - ``r04_tree_hook.rst``
+   * - r05
+     - 9734bb6
+     - clock tree (routing in progress)
+     - +0.659 (placement parasitics)
+     - 0
+     - +0.050 (fast)
+     - 
+     - 
+     - 
+     - 1,155,363
+     - ``r05_readout_stage.rst``
