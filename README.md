@@ -8,7 +8,7 @@ The RTL is frozen at commit 1503f83 (see the specification, section RTL freeze).
 
 ## Targets and results
 
-The first complete sign-off run, on the routed r03 database, passes LVS, IR, routing, antennas, equivalence, gate-level simulation and the function checks. It misses timing (setup on the readout beat path, small hold misses), electrical limits on the readout index, the clock slew of four pins and DRC (markers where the two fine SRAMs abut); `signoff/pending` lists each miss, and the fixes are committed but not yet routed. Figures from r02 and r03 are otherwise from the flow's own reports (placement parasitics, or the flow's extraction after routing); the clock figures are from `scripts/clock_check.tcl` after the tree with placement parasitics. Sign-off's own figures replace them as its runs complete.
+The first complete sign-off run, on the routed r03 database, ends in SIGNOFF FAIL with 25 checks passed, among them DRC, LVS, IR, routing, antennas, equivalence, gate-level simulation and the function checks. It misses timing (setup on the readout beat path, small hold misses), electrical limits on the readout index and the clock slew of four pins; crossings and the record failed at the time and pass with the committed configuration. `signoff/pending` lists each miss, and the fixes are committed but not yet routed. Figures from r02 and r03 are otherwise from the flow's own reports (placement parasitics, or the flow's extraction after routing); the clock figures are from `scripts/clock_check.tcl` after the tree with placement parasitics. Sign-off's own figures replace them as its runs complete.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -17,7 +17,7 @@ The first complete sign-off run, on the routed r03 database, passes LVS, IR, rou
 | readout | at most 600 cycles | 543 cycles | bench, 96113b6 |
 | cells | about 30,000 placed | 79,040 placed at NCAND = 3 (not met, see r01) | r03, 7bf29ba |
 | utilization | 52% at the floorplan | 52.1% | r02, c1c9997 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna violations; sign-off DRC 2,078 markers at the fine SRAMs' shared edge (floorplan fixed in 9734bb6) | r03, 7bf29ba |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna violations, sign-off DRC passes (862 rules) | r03, 7bf29ba |
 | insertion delay | at most 2.7 ns | 2.24 ns (clk_core), 2.03 ns (clk_cfg), 2.00 ns (clk_tdc) after the tree hook, placement parasitics | tree hook on r03's placement, f160cdc |
 | skew per domain | at most 0.8 ns with offsets | 0.68 / 0.09 / 0.06 ns (core / cfg / tdc), same conditions | f160cdc |
 | port registers | within 0.3 ns | 0.20 ns, same conditions | f160cdc |
