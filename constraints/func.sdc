@@ -81,16 +81,6 @@ set_input_delay {*}$core_reference -max 4.0 [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_reference -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
-# A chain that ends on a clk_tdc flop meets the clk_core budget at its port only by chance of phase. In
-# this mode the chains are idle, so that crossing is bounded like the other converter crossings.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_tdc] -to [get_ports scan_out*]
-# The crossing carries no data in this mode, so it has no hold requirement.
-set_false_path -hold -from [get_clocks clk_tdc] -to [get_ports scan_out*]
-# Likewise a chain that starts on a clk_tdc flop receives scan_in against clk_core at no fixed phase.
-# The scan inputs are timed against the one test clock in the shift mode, and bounded here.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks clk_tdc]
-# The crossing carries no data in this mode, so it has no hold requirement.
-set_false_path -hold -from [get_ports scan_in*] -to [get_clocks clk_tdc]
 if {[info exists ::env(NARWHAL_SCAN_FREE)]} {
   # The scan enable settles long before a shift edge, so the flow gives it no delay outside the block.
   set_input_delay {*}$core_reference 0.0 [get_ports scan_en]

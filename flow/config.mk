@@ -69,7 +69,17 @@ export CTS_CLUSTER_DIAMETER = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# MARGINS
+# Repair aims past zero by what sign-off's extraction took away on earlier runs: on r03 the SRAM-input
+# hold paths that the flow had repaired to +0.05 ns read -0.03 to -0.05 ns at sign-off, so hold gets
+# 0.12 ns; setup read about 0.3 ns worse at sign-off than in the flow outside the readout path, whose
+# long wires the readout register stage now ends.
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.12
+# Slew and capacitance are repaired 15% inside the Liberty limits, since sign-off reads them at every
+# corner from its own extraction.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # ROUTING AND FILL
 # Decap cells go in before detailed routing, never with the fill.

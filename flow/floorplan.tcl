@@ -42,28 +42,34 @@ if {[llength [$block getRows]] == 0} {
     }
   }
 
-  set utilization 0.52
-  set aspect_ratio 1.4
+  # The outline is frozen with the RTL: 1.4:1 at 52% starting utilization of the freeze netlist gave
+  # 2328.48 x 1663.20 um (runs r01 and r02; the specification, Floorplan, derives it). It is no longer
+  # recomputed from each synthesis, so that the die stays the one that the limits hold.
+  set width 2328.48
+  set height 1663.20
   set placed_area [expr {$macro_area + $cell_area + $scan_growth}]
-  set height [snap [expr {sqrt($placed_area / $utilization / $aspect_ratio)}] $row_height]
-  set width [snap [expr {$height * $aspect_ratio}] $site_width]
   utl::report [format "Outline: macros %.0f um2, cells %.0f um2, scan growth %.0f um2 over %d flops" \
     $macro_area $cell_area $scan_growth $flops]
   utl::report [format "Outline: core %.2f x %.2f um, %.2f%% utilization" \
     $width $height [expr {100.0 * $placed_area / ($width * $height)}]]
 
-  # No ring surrounds the core, so die and core share the outline.
+  # No ring surrounds the core. The core stops 0.84 um (two Metal1 pitches) short of the north and south
+  # edges: a supply rail on the die edge would take the TopMetal1 enclosure of its via stacks 0.63 um
+  # outside the die (GRT-0041). West and east the rails run to the edge, and no via stands there.
+  set inset 0.84
   set ::env(DIE_AREA) [list 0 0 $width $height]
-  set ::env(CORE_AREA) [list 0 0 $width $height]
+  set ::env(CORE_AREA) [list 0 $inset $width [expr {$height - $inset}]]
   return
 }
 
 # COLUMNS
 # Two SRAM columns, each as wide as the wider macro. The rest of the width goes to the west strip, the
 # spine and the east strip as 150 : 250 : 150.
-set core [$block getCoreArea]
-set core_width [expr {double([$core xMax]) / $dbu}]
-set core_height [expr {double([$core yMax]) / $dbu}]
+# Macros, keep-outs and pins are placed against the die outline, which the core fills but for a thin
+# strip at the north and south edges.
+set outline [$block getDieArea]
+set core_width [expr {double([$outline xMax]) / $dbu}]
+set core_height [expr {double([$outline yMax]) / $dbu}]
 lassign [size_um $coarse_master $dbu] coarse_width coarse_height
 lassign [size_um $fine_master $dbu] fine_width fine_height
 

@@ -153,10 +153,14 @@ dict for {inst domain} $domain_of {
 }
 
 # ORDER
-set order {}
-set ordered [dict create]
-foreach domain [lsort -dictionary [dict keys $domains]] {
-  foreach inst [serpentine [dict get $domains $domain]] {
+# Each domain is ordered on its own, west to east and back, with each synchronizer pair and each bank's
+# trackers kept together.
+proc domain_order {insts first_stage_name second_stage_name tracker_bank_name trackers_name} {
+  upvar $first_stage_name first_stage $second_stage_name second_stage
+  upvar $tracker_bank_name tracker_bank $trackers_name trackers
+  set order {}
+  set ordered [dict create]
+  foreach inst [serpentine $insts] {
     if {[dict exists $ordered $inst]} { continue }
     if {[dict exists $first_stage $inst]} { set inst [dict get $first_stage $inst] }
     if {[dict exists $tracker_bank $inst]} {
@@ -171,27 +175,71 @@ foreach domain [lsort -dictionary [dict keys $domains]] {
       dict set ordered $member 1
     }
   }
+  return $order
+}
+
+# Cuts a list into pieces of the given lengths. Where a cut falls between the two stages of a
+# synchronizer, the nearest flop ahead of the pair that belongs to no pair moves behind it, to the head
+# of the next piece, so that lengths stay exact and no piece ends on a first stage.
+proc cut_pieces {order lengths second_stage_name} {
+  upvar $second_stage_name second_stage
+  set cut 0
+  foreach length [lrange $lengths 0 end-1] {
+    incr cut $length
+    if {$cut > 0 && $cut < [llength $order] && [dict exists $second_stage [lindex $order $cut-1]]} {
+      set j [expr {$cut - 2}]
+      while {$j >= 0 && ([dict exists $second_stage [lindex $order $j]] ||
+                         ($j > 0 && [dict exists $second_stage [lindex $order $j-1]]))} {
+        incr j -1
+      }
+      if {$j < 0} { utl::error FLW 917 "No flop outside a synchronizer pair ahead of cut $cut." }
+      set moved [lindex $order $j]
+      set order [linsert [lreplace $order $j $j] $cut $moved]
+    }
+  }
+  set pieces {}
+  set start 0
+  foreach length $lengths {
+    lappend pieces [lrange $order $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+  return $pieces
+}
+
+# Splits total into parts whose lengths differ by one at most
+proc balanced {total parts} {
+  set lengths {}
+  for {set k 0} {$k < $parts} {incr k} { lappend lengths [expr {$total / $parts + ($k < $total % $parts)}] }
+  return $lengths
 }
 
 # CHAINS
-# Where a cut falls between the two stages of a synchronizer, the flop ahead of the pair moves to the
-# head of the next chain, so that lengths stay balanced.
-set short_length [expr {$flop_count / $chain_count}]
-set long_chains [expr {$flop_count % $chain_count}]
-set cut 0
-set cuts {}
-for {set k 0} {$k < $chain_count - 1} {incr k} {
-  incr cut [expr {$short_length + ($k < $long_chains)}]
-  if {[dict exists $second_stage [lindex $order $cut-1]]} {
-    set order [lreplace $order $cut-2 $cut [lindex $order $cut-1] [lindex $order $cut] [lindex $order $cut-2]]
-  }
-  lappend cuts $cut
+# Every chain starts and ends on clk_core flops, so that its ports are timed against clk_core alone in
+# every mode. The clk_core flops are cut into two pieces a chain, head and tail; the flops of the other
+# domains, in their own order, are cut into one piece a chain, which the chain passes between its head
+# and its tail. Chain lengths differ by one flop at most.
+set core_domain clk_core
+if {![dict exists $domains $core_domain]} { utl::error FLW 918 "No $core_domain scan flops found." }
+set core_order [domain_order [dict get $domains $core_domain] first_stage second_stage tracker_bank trackers]
+set other_order {}
+foreach domain [lsort -dictionary [dict keys $domains]] {
+  if {$domain eq $core_domain} { continue }
+  lappend other_order {*}[domain_order [dict get $domains $domain] first_stage second_stage tracker_bank trackers]
 }
+set chain_lengths [balanced $flop_count $chain_count]
+set other_lengths [balanced [llength $other_order] $chain_count]
+set core_lengths {}
+foreach total $chain_lengths other $other_lengths {
+  set core [expr {$total - $other}]
+  if {$core < 2} { utl::error FLW 919 "Too few $core_domain flops to start and end every chain." }
+  lappend core_lengths [expr {$core / 2}] [expr {$core - $core / 2}]
+}
+set core_pieces [cut_pieces $core_order $core_lengths second_stage]
+set other_pieces [cut_pieces $other_order $other_lengths second_stage]
 set chains {}
-set start 0
-foreach cut [concat $cuts [list $flop_count]] {
-  lappend chains [lrange $order $start $cut-1]
-  set start $cut
+for {set k 0} {$k < $chain_count} {incr k} {
+  lappend chains [concat [lindex $core_pieces [expr {2 * $k}]] [lindex $other_pieces $k] \
+    [lindex $core_pieces [expr {2 * $k + 1}]]]
 }
 
 # TEST CONTROL

@@ -62,3 +62,14 @@ min = 400
 [[goal]]
 figure = "bench_readout_cycles"
 max = 600
+
+# Outline at RTL freeze: 1.4:1 at 52% starting utilization, 2328.48 x 1663.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 3873000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.39
+max = 1.41

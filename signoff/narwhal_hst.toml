@@ -83,12 +83,6 @@ from = ["u_lane*.u_fifo.wr_gray", "u_lane*.u_fifo.wr_bin", "u_lane*.u_fifo.rd_gr
 reason = "Gray pointers and Gray drop counts through two-flop synchronizers; synthesis merges each Gray word's top bit with its binary count"
 
 [[crossing]]
-scheme = "other"
-from = ["u_lane*.lane_word", "u_lane*.u_fifo.entry"]
-to = ["scan_out"]
-reason = "a scan chain that ends on a clk_tdc flop reaches scan_out, which carries data only in the shift mode"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_lane*.u_fifo.entry"]
 reason = "FIFO words are read only after the write pointer has passed the synchronizer"
