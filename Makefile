@@ -6,9 +6,9 @@ RTL_DIR ?= rtl
 # ORFS results repeat exactly only at a fixed thread count.
 NUM_CORES ?= 8
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(abspath $(FLOW_BUILD)) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
-	RTL_DIR=$(abspath $(RTL_DIR))
+ORFS_VARIANT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(NUM_CORES) RTL_DIR=$(abspath $(RTL_DIR)) FLOW_VARIANT=
+ORFS = $(ORFS_VARIANT)$(FLOW_VARIANT)
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(FLOW_VARIANT)
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
 
@@ -41,6 +41,27 @@ xcheck:
 
 scan-shift:
 	scripts/scan_shift.sh
+
+# ECO
+# The last violations are repaired on the base variant's routed database, with the parasitics that
+# sign-off extracts from that layout, and routed again as the variant eco, which sign-off judges.
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/eco
+PRE_ECO_OUT ?= build/signoff/pre_eco
+ECO_SPEF = slow $(abspath $(PRE_ECO_OUT))/parasitics/slow_1p08V_125C.spef \
+	fast $(abspath $(PRE_ECO_OUT))/parasitics/fast_1p32V_m40C.spef
+.PHONY: route-base pre-eco-parasitics eco
+route-base:
+	$(ORFS) finish
+
+pre-eco-parasitics: route-base
+	signoff run signoff/narwhal_hst.toml -D variant=$(FLOW_VARIANT) --only parasitics -j $(NUM_CORES) --out $(PRE_ECO_OUT)
+
+eco: pre-eco-parasitics
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_base.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_3_base.sdc
+	$(ORFS_VARIANT)eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SPEF="$(ECO_SPEF)"
+	$(ORFS_VARIANT)eco do-finish do-gds
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, since with several corners loaded the fast view

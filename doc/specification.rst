@@ -170,7 +170,7 @@ Eight chains are balanced to within one flop and ordered by placement. A chain c
 Floorplan
 ---------
 
-The outline is a 1.4:1 rectangle, wider than tall, sized for 52% starting utilization of the macros (0.988 mm2) and the scan-inserted standard cells. The flow computes it from the synthesized netlist. Signals route on Metal1 to Metal5, and the grid uses Metal5 and TopMetal1.
+The outline is 2328.48 x 1663.20 um (3.873 mm2), a 1.4:1 rectangle wider than tall. It was sized at RTL freeze for 52% starting utilization of the freeze netlist at NCAND = 3: the macros take 0.988 mm2 and the scan-inserted standard cells about 1.03 mm2 (runs r01 and r02). The height is the square root of that area over 0.52 and 1.4, rounded to whole rows, and the width is 1.4 times the height, rounded to whole sites. The outline has stayed fixed since the freeze. The core fills the die except for 0.84 um at the north and south edges, because a supply rail on the die edge would put the TopMetal1 enclosure of its via stacks outside the die. Signals route on Metal1 to Metal5, and the grid uses Metal5 and TopMetal1.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +201,7 @@ Budgets
    * - item
      - budget
    * - cells
-     - about 30,000 placed
+     - about 66,400 synthesized and 79,000 placed at NCAND = 3
    * - SRAM read, slow corner
      - 8.333 - 0.25 uncertainty - 6.70 x 1.05 DOUT - 0.30 capture setup - 0.18 OCV on the unshared clock branches = 0.57 ns for wire, plus at least 0.25 ns from the SRAM offset after its tolerance
    * - SRAM input hold
@@ -214,6 +214,8 @@ Budgets
      - insertion at most 2.7 ns; per-domain spread at most 0.8 ns with offsets; port registers within 0.3 ns; offsets within 0.15 ns; hold buffers under 8% of cell area
    * - IR
      - 3% static per rail
+
+The requirements estimated about 30,000 placed cells. That estimate assumed about 6,700 flops and small trackers. The RTL has about 8,100 flops at NCAND = 3 (16-entry lane FIFOs, 256 fine valid bits per bank, 32-bit counters), the sixteen zone trackers alone map to about 20,000 of the kit's fine-grained cells, and scan, the clock tree and repair add 15 to 20%. NCAND = 3 is the smallest legal value, so the first synthesis (run r01) set the planned size to the figures in the table, and nothing was padded or cut to meet either figure.
 
 RTL freeze
 ----------

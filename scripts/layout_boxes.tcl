@@ -4,23 +4,48 @@ set block [ord::get_db_block]
 set out [open $::env(BOXES) w]
 set die [$block getDieArea]
 puts $out "outline [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+
+# UNITS BY INSTANCE NAME
+# Cells that the flow added (tree, repair and scan buffers) carry no unit's name and stay grey.
+set units {
+  {u_lane*} ingress
+  {u_crossbar*} crossbar
+  {u_bank*/u_coarse*} coarse
+  {u_bank*/u_zone*} trackers
+  {u_bank*/u_track_gate*} trackers
+  {u_bank*/u_fine*} fine
+  {u_readout*} readout
+  {u_frame_ctrl*} control
+  {u_cfg_regs*} control
+  {u_rst_*} control
+}
 foreach inst [$block getInsts] {
-  set m [$inst getMaster]
+  set master [$inst getMaster]
   if {![$inst isPlaced]} continue
-  set kind [expr {[$m isBlock] ? "macro" : "cell"}]
-  if {[string match *fill* [$m getName]]} continue
-  set b [$inst getBBox]
-  puts $out "$kind [$b xMin] [$b yMin] [$b xMax] [$b yMax]"
+  if {[string match *fill* [$master getName]]} continue
+  set kind other
+  if {[$master isBlock]} {
+    set kind macro
+  } else {
+    foreach {pattern unit} $units {
+      if {[string match $pattern [$inst getName]]} {
+        set kind $unit
+        break
+      }
+    }
+  }
+  set box [$inst getBBox]
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 foreach blockage [$block getBlockages] {
-  set b [$blockage getBBox]
-  puts $out "blockage [$b xMin] [$b yMin] [$b xMax] [$b yMax]"
+  set box [$blockage getBBox]
+  puts $out "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
-    set b [$pin getBBox]
-    puts $out "pin [$b xMin] [$b yMin] [$b xMax] [$b yMax]"
+    set box [$pin getBBox]
+    puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
 }
 close $out

@@ -26,21 +26,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 read_sdc $sdc_file
 
-# Register and SRAM clock pins below a clock net, through buffers and the tree's delay cells.
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [sta::find_pin [$iterm getName]]
-    set output [[$iterm getInst] getFirstOutput]
-    if {[get_property $pin is_register_clock]} {
-      lappend sinks $pin
-    } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend sinks {*}[clock_sinks [$output getNet]]
-    }
-  }
-  return $sinks
-}
+source [file join [file dirname [info script]] .. flow clock_sinks.tcl]
 
 proc clock_name {pin} {
   return [get_name [lindex [get_property $pin clocks] 0]]

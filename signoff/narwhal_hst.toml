@@ -4,10 +4,14 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The ECO stage routes the variant eco from the base variant's routed database.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/narwhal_hst/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/narwhal_hst/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/narwhal_hst/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/narwhal_hst/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/narwhal_hst/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
