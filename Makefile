@@ -8,7 +8,8 @@ NUM_CORES ?= 8
 
 ORFS_VARIANT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(NUM_CORES) RTL_DIR=$(abspath $(RTL_DIR)) FLOW_VARIANT=
-ORFS = $(ORFS_VARIANT)$(FLOW_VARIANT)
+# Stages rerun when the content of their inputs changes (scripts/stage_stamps.py), not their dates.
+ORFS = python3 scripts/stage_stamps.py $(RESULTS) && $(ORFS_VARIANT)$(FLOW_VARIANT)
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(FLOW_VARIANT)
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
 
@@ -24,8 +25,19 @@ place-gp:
 placed-odb:
 	@echo $(PLACED_ODB)
 
+CHECK_FLOORPLAN = openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 check-floorplan:
-	PLACED_ODB=$(PLACED_ODB) FLOW_CONFIG=flow/config.mk openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	PLACED_ODB=$(PLACED_ODB) FLOW_CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
+
+# The check must fail on each bad input, at the item that the input breaks.
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	PLACED_ODB=$(PLACED_ODB) FLOW_CONFIG=tests/cases/floorplan_wrong_layer.mk $(CHECK_FLOORPLAN) \
+		| tee build/floorplan_bad_layer.log; ! grep -q "FLOORPLAN CHECK PASSED" build/floorplan_bad_layer.log
+	grep -q "^FAIL  layers" build/floorplan_bad_layer.log
+	PLACED_ODB=$(PLACED_ODB) FLOW_CONFIG=flow/config.mk EDIT_TCL=tests/cases/scan_chain_tdc_end.tcl $(CHECK_FLOORPLAN) \
+		| tee build/floorplan_bad_chain.log; ! grep -q "FLOORPLAN CHECK PASSED" build/floorplan_bad_chain.log
+	grep -q "^FAIL  chain_ends" build/floorplan_bad_chain.log
 
 # Any other ORFS target, for example flow-clean_floorplan or flow-do-3_3_place_gp
 flow-%:
@@ -64,17 +76,89 @@ eco: pre-eco-parasitics
 	$(ORFS_VARIANT)eco do-finish do-gds
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session of its own, since with several corners loaded the fast view
-# would take the slow clock-to-output delays.
+# Views come from the variant that sign-off judges. Each timing view is written in a session of its
+# own with its corner's parasitics, since with several corners loaded the fast view would take the
+# slow clock-to-output delays.
 VIEWS ?= build/views
-.PHONY: views
-views:
-	$(ORFS) finish
-	for corner in fast typ slow; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/narwhal_hst.lef $(VIEWS)/
-	cp $(RESULTS)/narwhal_hst_fast.lib $(RESULTS)/narwhal_hst_typ.lib $(RESULTS)/narwhal_hst_slow.lib $(VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc flow/skew_schedule.csv $(VIEWS)/
+VIEWS_VARIANT ?= eco
+VIEWS_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(VIEWS_VARIANT)
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_CORNERS = slow typ fast
+VIEWS_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+VIEWS_CLOCK_CHECK ?= scripts/clock_check.tcl
+# The kit's extraction rules: maximum RC at the slow corner, minimum at the fast one.
+RCX_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RCX_slow = $(RCX_DIR)/ihp-sg13g2.max.magic.rules
+RCX_typ = $(RCX_DIR)/ihp-sg13g2.nom.magic.rules
+RCX_fast = $(RCX_DIR)/ihp-sg13g2.min.magic.rules
+VIEWS_FILES = $(addprefix $(VIEWS)/,narwhal_hst.gds narwhal_hst.lef narwhal_hst.v narwhal_hst_physical.v \
+	$(foreach corner,$(VIEWS_CORNERS),narwhal_hst_$(corner).spef narwhal_hst_$(corner).lib) \
+	func.sdc shift.sdc crossings.sdc skew_schedule.csv scan_chains.csv)
+
+.PHONY: views views-build views-refresh views-check
+views: eco
+	$(MAKE) views-build
+
+views-build: $(VIEWS_FILES)
+
+$(VIEWS)/work:
+	mkdir -p $@
+
+$(VIEWS)/narwhal_hst.gds: $(VIEWS_RESULTS)/6_final.gds | $(VIEWS)/work
+	cp $< $@
+
+$(VIEWS)/narwhal_hst.v: $(VIEWS_RESULTS)/6_final.v | $(VIEWS)/work
+	cp $< $@
+
+$(VIEWS)/work/abstract.lef $(VIEWS)/narwhal_hst_physical.v &: $(VIEWS_ODB) | $(VIEWS)/work
+	VIEWS_ODB=$< VIEWS_RAW_LEF=$(VIEWS)/work/abstract.lef VIEWS_PHYSICAL_NETLIST=$(VIEWS)/narwhal_hst_physical.v \
+		$(VIEWS_OPENROAD) scripts/views_layout.tcl >$(VIEWS)/work/layout.log 2>&1 || (tail $(VIEWS)/work/layout.log; exit 1)
+
+$(VIEWS)/narwhal_hst.lef: $(VIEWS)/work/abstract.lef $(VIEWS)/narwhal_hst.v
+	python3 scripts/views_lef.py $< $@
+	python3 scripts/check_lef.py $@ --netlist $(VIEWS)/narwhal_hst.v || (rm $@; exit 1)
+
+$(VIEWS)/narwhal_hst_%.spef: $(VIEWS_ODB) | $(VIEWS)/work
+	VIEWS_ODB=$< VIEWS_RCX=$(RCX_$*) VIEWS_SPEF=$@ \
+		$(VIEWS_OPENROAD) scripts/views_spef.tcl >$(VIEWS)/work/spef_$*.log 2>&1 || (tail $(VIEWS)/work/spef_$*.log; exit 1)
+
+$(VIEWS)/narwhal_hst_%.lib: $(VIEWS)/narwhal_hst_%.spef constraints/func.sdc constraints/crossings.sdc
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_SDC=constraints/func.sdc VIEWS_LIB=$@ \
+		$(VIEWS_OPENROAD) scripts/views_timing.tcl >$(VIEWS)/work/timing_$*.log 2>&1 || (tail $(VIEWS)/work/timing_$*.log; exit 1)
+
+$(VIEWS)/%.sdc: constraints/%.sdc | $(VIEWS)/work
+	cp $< $@
+
+# The clock check fails on any miss, but still writes the offsets it measured.
+$(VIEWS)/skew_schedule.csv: $(VIEWS)/narwhal_hst_slow.spef flow/skew_schedule.csv $(VIEWS_CLOCK_CHECK)
+	rm -f $@
+	CLOCK_ODB=$(VIEWS_ODB) CLOCK_SPEF=$< CLOCK_OFFSETS=$@ \
+		$(VIEWS_OPENROAD) $(VIEWS_CLOCK_CHECK) >$(VIEWS)/work/clock_check.log 2>&1 || true
+	grep -E "^(FAIL|CLOCK CHECK)" $(VIEWS)/work/clock_check.log || true
+	test -s $@ || (echo "$(VIEWS_CLOCK_CHECK) wrote no offsets, see $(VIEWS)/work/clock_check.log"; exit 1)
+
+$(VIEWS)/scan_chains.csv: $(VIEWS)/narwhal_hst.v
+	python3 scripts/views_scan.py --netlist $< --summary $@ --order $(VIEWS)/scan_order.csv
+
+# The LEF and the three timing views are committed under views/, and sign-off compares them with the
+# ones just built.
+views-refresh:
+	cp $(VIEWS)/narwhal_hst.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/narwhal_hst_$(corner).lib) views/
+
+# Each check passes on the built view and fails on each bad input, at the item that the input breaks.
+LIBERTY_CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+LIBERTY_CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CHECK_LIBERTY = python3 scripts/check_liberty.py --netlist $(LIBERTY_CHECK_NETLIST) --spef $(LIBERTY_CHECK_SPEF) \
+	--threads $(NUM_CORES)
+views-check:
+	python3 scripts/check_lef.py $(VIEWS)/narwhal_hst.lef --netlist $(VIEWS)/narwhal_hst.v
+	! python3 scripts/check_lef.py tests/cases/lef_pin_wrong_edge.lef >$(VIEWS)/work/lef_wrong_edge.log
+	grep -q "^FAIL  pins .*dsp_valid touches west, planned east" $(VIEWS)/work/lef_wrong_edge.log
+	! python3 scripts/check_lef.py $(VIEWS)/work/abstract.lef >$(VIEWS)/work/lef_raw.log
+	grep -q "^FAIL  obstruction  obstructions on other layers: TopMetal1" $(VIEWS)/work/lef_raw.log
+	$(CHECK_LIBERTY) --lib $(VIEWS)/narwhal_hst_slow.lib
+	! $(CHECK_LIBERTY) --lib tests/cases/liberty_slow_with_fast_arcs.lib >$(VIEWS)/work/liberty_fast_arcs.log
+	grep -q "^FAIL  clock_to_output" $(VIEWS)/work/liberty_fast_arcs.log
 
 # SIGN-OFF
 # Rebuilds the block to GDS, runs the sign-off command and the project's own checks.

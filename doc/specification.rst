@@ -170,7 +170,7 @@ Eight chains are balanced to within one flop and ordered by placement. A chain c
 Floorplan
 ---------
 
-The outline is 2328.48 x 1663.20 um (3.873 mm2), a 1.4:1 rectangle wider than tall. It was sized at RTL freeze for 52% starting utilization of the freeze netlist at NCAND = 3: the macros take 0.988 mm2 and the scan-inserted standard cells about 1.03 mm2 (runs r01 and r02). The height is the square root of that area over 0.52 and 1.4, rounded to whole rows, and the width is 1.4 times the height, rounded to whole sites. The outline has stayed fixed since the freeze. The core fills the die except for 0.84 um at the north and south edges, because a supply rail on the die edge would put the TopMetal1 enclosure of its via stacks outside the die. Signals route on Metal1 to Metal5, and the grid uses Metal5 and TopMetal1.
+The outline is 2328.48 x 1663.20 um (3.873 mm2), a 1.4:1 rectangle wider than tall. It was sized at RTL freeze for 52% starting utilization of the freeze netlist at NCAND = 3: the macros take 0.988 mm2 and the scan-inserted standard cells about 1.03 mm2 (runs r01 and r02). The height is the square root of that area over 0.52 and 1.4, rounded to whole rows, and the width is 1.4 times the height, rounded to whole sites. The outline has stayed fixed since the freeze. The core fills the die except for one row (3.78 um) at the north and south edges, because a supply rail on the die edge would put the TopMetal1 enclosure of its via stacks outside the die. The coarse SRAMs sit on the core's north and south edges. Signals route on Metal1 to Metal5, and the grid uses Metal5 and TopMetal1.
 
 .. list-table::
    :header-rows: 1

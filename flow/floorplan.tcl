@@ -53,23 +53,22 @@ if {[llength [$block getRows]] == 0} {
   utl::report [format "Outline: core %.2f x %.2f um, %.2f%% utilization" \
     $width $height [expr {100.0 * $placed_area / ($width * $height)}]]
 
-  # No ring surrounds the core. The core stops 0.84 um (two Metal1 pitches) short of the north and south
-  # edges: a supply rail on the die edge would take the TopMetal1 enclosure of its via stacks 0.63 um
-  # outside the die (GRT-0041). West and east the rails run to the edge, and no via stands there.
-  set inset 0.84
+  # No ring surrounds the core. The core stops one row short of the north and south edges: a supply
+  # rail on the die edge would take the TopMetal1 enclosure of its via stacks 0.63 um outside the die
+  # (GRT-0041). West and east the rails run to the edge, and no via stands there.
   set ::env(DIE_AREA) [list 0 0 $width $height]
-  set ::env(CORE_AREA) [list 0 $inset $width [expr {$height - $inset}]]
+  set ::env(CORE_AREA) [list 0 $row_height $width [expr {$height - $row_height}]]
   return
 }
 
 # COLUMNS
 # Two SRAM columns, each as wide as the wider macro. The rest of the width goes to the west strip, the
 # spine and the east strip as 150 : 250 : 150.
-# Macros, keep-outs and pins are placed against the die outline, which the core fills but for a thin
-# strip at the north and south edges.
-set outline [$block getDieArea]
-set core_width [expr {double([$outline xMax]) / $dbu}]
-set core_height [expr {double([$outline yMax]) / $dbu}]
+set core [$block getCoreArea]
+set core_width [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set core_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 lassign [size_um $coarse_master $dbu] coarse_width coarse_height
 lassign [size_um $fine_master $dbu] fine_width fine_height
 
@@ -84,7 +83,7 @@ set middle [snap [expr {$core_height / 2}] $row_height]
 # The two fine SRAMs of a column keep two rows between their back edges. Abutted, their Metal2 and
 # N-well shapes broke the spacing rules M2.b and NW.b1 along the shared edge.
 set half_gap $row_height
-set channel [expr {$core_height - $coarse_height - $middle - $half_gap - $fine_height}]
+set channel [expr {$core_top - $coarse_height - $middle - $half_gap - $fine_height}]
 utl::report [format "Floorplan: west strip %.2f, columns %.2f, spine %.2f, channels %.2f um" \
   $west_width $column_width $spine_width $channel]
 if {$west_width < 100 || $spine_width < 150 || $channel < 150} {
@@ -110,10 +109,10 @@ foreach coarse_item [lsort -dictionary -index 0 $coarse] fine_item [lsort -dicti
   set coarse_x [snap [expr {$left + ($column_width - $coarse_width) / 2}] $site_width]
   set fine_x [snap [expr {$left + ($column_width - $fine_width) / 2}] $site_width]
   if {$bank % 2 == 0} {
-    place_macro -macro_name [lindex $coarse_item 0] -location [list $coarse_x [expr {$core_height - $coarse_height}]] -orientation R0
+    place_macro -macro_name [lindex $coarse_item 0] -location [list $coarse_x [expr {$core_top - $coarse_height}]] -orientation R0
     place_macro -macro_name [lindex $fine_item 0] -location [list $fine_x [expr {$middle + $half_gap}]] -orientation MX
   } else {
-    place_macro -macro_name [lindex $coarse_item 0] -location [list $coarse_x 0] -orientation MX
+    place_macro -macro_name [lindex $coarse_item 0] -location [list $coarse_x $core_bottom] -orientation MX
     place_macro -macro_name [lindex $fine_item 0] -location [list $fine_x [expr {$middle - $half_gap - $fine_height}]] -orientation R0
   }
 }
@@ -127,9 +126,9 @@ foreach item [concat $coarse $fine] {
 set pin_halo 20.0
 set side_halo 10.0
 set strips [list \
-  [list [expr {$core_height - $coarse_height - $pin_halo}] $core_height] \
+  [list [expr {$core_top - $coarse_height - $pin_halo}] $core_height] \
   [list [expr {$middle - $half_gap - $fine_height - $pin_halo}] [expr {$middle + $half_gap + $fine_height + $pin_halo}]] \
-  [list 0 [expr {$coarse_height + $pin_halo}]]]
+  [list 0 [expr {$core_bottom + $coarse_height + $pin_halo}]]]
 foreach left $column_x {
   foreach strip $strips {
     lassign $strip bottom top

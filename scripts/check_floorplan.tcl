@@ -84,6 +84,8 @@ verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance
 # OUTLINE
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
+# EDIT_TCL, for the check's bad inputs only, changes the database before it is judged.
+if {[info exists ::env(EDIT_TCL)]} { source $::env(EDIT_TCL) }
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -129,25 +131,25 @@ foreach inst $macros {
     continue
   }
 
-  # Pin edge faces a channel, the other edge sits on the die edge (coarse) or on the other fine SRAM.
+  # Pin edge faces a channel, the other edge sits on the core's edge (coarse) or on the other fine SRAM.
   if {$orient eq "R0"} {
     set channel_box [list [$box xMin] [expr {[$box yMin] - $channel}] [$box xMax] [$box yMin]]
     set halo_box [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]]
     set back_edge [$box yMax]
     set back_box [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $back_gap}]]
-    set at_die [expr {[$box yMax] == [$die yMax]}]
+    set at_die [expr {[$box yMax] == [[$block getCoreArea] yMax]}]
   } else {
     set channel_box [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $channel}]]
     set halo_box [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]]
     set back_box [list [$box xMin] [expr {[$box yMin] - $back_gap}] [$box xMax] [$box yMin]]
-    set at_die [expr {[$box yMin] == [$die yMin]}]
+    set at_die [expr {[$box yMin] == [[$block getCoreArea] yMin]}]
   }
   set in_core [expr {[lindex $channel_box 1] >= [$die yMin] && [lindex $channel_box 3] <= [$die yMax]}]
   set blocking [macro_at $macros {*}$channel_box $inst]
   verdict [expr {$in_core && $blocking eq ""}] channel \
     "$name ($orient) faces [expr {$in_core && $blocking eq "" ? "a clear channel" : "no clear channel"}] of at least $channel_minimum um"
   if {$master eq $coarse_master} {
-    verdict $at_die orientation "$name ($orient) [expr {$at_die ? "backs onto" : "does not back onto"}] the die edge"
+    verdict $at_die orientation "$name ($orient) [expr {$at_die ? "backs onto" : "does not back onto"}] the core's edge"
   } else {
     set partner [macro_at $macros {*}$back_box $inst]
     set paired [expr {$partner ne "" && [[$partner getMaster] getName] eq $fine_master && [$partner getOrient] ne $orient}]
@@ -222,6 +224,67 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $misplaced] == 0}] pins \
   "[llength $misplaced] ports off their interface edge, off Metal1 to Metal5 or beside an SRAM [lrange $misplaced 0 4]"
+
+# SCAN CHAINS
+# Each chain is traced from its scan input through buffers and lockup latches to its scan output.
+# Chains number eight, differ in length by one flop at most, and start and end on clk_core flops.
+source [file join [file dirname [info script]] .. flow clock_root.tcl]
+# The next scan flop or output port along a chain net. Buffers and lockup latches pass the chain on;
+# functional loads are told apart by leading to no scan input.
+proc chain_next {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+  }
+  if {$depth > 6} { return [list none ""] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A D}} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf_|dlygate|dllrq)} $master]} continue
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set found [chain_next [$output getNet] [expr {$depth + 1}]]
+    if {[lindex $found 0] ne "none"} { return $found }
+  }
+  return [list none ""]
+}
+set clock_cache [dict create]
+set lengths {}
+set bad_ends {}
+set broken {}
+set chain_count 8
+for {set k 0} {$k < $chain_count} {incr k} {
+  set bterm [$block findBTerm "scan_in\[$k\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set flops {}
+  set end ""
+  for {set step 0} {$net ne "NULL" && $step < 100000} {incr step} {
+    lassign [chain_next $net] kind item
+    if {$kind eq "flop"} {
+      lappend flops $item
+      set net [[$item findITerm Q] getNet]
+    } else {
+      set end $item
+      break
+    }
+  }
+  if {$end ne "scan_out\[$k\]" || [llength $flops] == 0} {
+    lappend broken "chain $k ends at '$end' after [llength $flops] flops"
+    continue
+  }
+  lappend lengths [llength $flops]
+  foreach flop [list [lindex $flops 0] [lindex $flops end]] {
+    set domain [clock_root [$flop findITerm CLK] clock_cache]
+    if {$domain ne "clk_core"} { lappend bad_ends "chain $k: [$flop getName] on $domain" }
+  }
+}
+verdict [expr {[llength $broken] == 0}] chains "[llength $lengths] of $chain_count chains traced from scan_in to scan_out [lrange $broken 0 2]"
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
+verdict [expr {[llength $lengths] == $chain_count && $spread <= 1}] chain_balance "chain lengths $lengths"
+verdict [expr {[llength $lengths] == $chain_count && [llength $bad_ends] == 0}] chain_ends \
+  "[llength $bad_ends] chain ends off clk_core [lrange $bad_ends 0 3]"
 
 set ordered 1
 foreach upper {0 1 2} lower {1 2 3} {

@@ -39,6 +39,7 @@ step function signoff_step build/ci/function.log signoff/narwhal_hst.toml --only
 step place make place-gp
 step early signoff_step build/ci/early.log signoff/narwhal_hst.toml --early "$(make -s placed-odb)" --out build/signoff/ci_early
 step floorplan make check-floorplan
+step floorplan-bad make check-floorplan-bad
 step xcheck scripts/xcheck.sh --self-test
 
 for name in "${failures[@]}"; do

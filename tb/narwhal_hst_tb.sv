@@ -362,6 +362,20 @@ module narwhal_hst_tb;
     end
   end
 
+  // LAST FLAG WHILE NOT VALID
+  // Checked 1 ps after every change of the stream flags or of rst_core_n rather than once a cycle, because a flag
+  // that misses the asynchronous reset is wrong only until the next clk_core edge.
+  initial begin
+    wait (collect);
+    forever begin
+      #0.001;
+      if (dsp_last && !dsp_valid)
+        fail($sformatf("record %0d beat %0d: dsp_last high while dsp_valid is low (rst_core_n %0d)", record_index,
+                       beat_index, rst_core_n));
+      @(dsp_valid or dsp_last or rst_core_n);
+    end
+  end
+
   // AXI4-LITE TASKS
   realtime last_cfg_edge;
 
