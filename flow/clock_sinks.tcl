@@ -6,7 +6,8 @@ proc clock_sinks {net} {
     set pin [sta::find_pin [$iterm getName]]
     set output [[$iterm getInst] getFirstOutput]
     if {[get_property $pin is_register_clock]} {
-      lappend sinks $pin
+      # A scan lockup latch shares the clock of the flop that launches into it and carries no offset.
+      if {![string match scan_lockup_* [[$iterm getInst] getName]]} { lappend sinks $pin }
     } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend sinks {*}[clock_sinks [$output getNet]]
     }

@@ -179,9 +179,10 @@ proc balanced {total parts} {
 
 # CHAINS
 # Every chain starts and ends on clk_core flops, so that its ports are timed against clk_core alone in
-# every mode. The clk_core flops are cut into two pieces a chain, head and tail; the flops of the other
-# domains, in their own order, are cut into one piece a chain, which the chain passes between its head
-# and its tail. Chain lengths differ by one flop at most.
+# every mode. The flops of the other domains, in their own order, are cut into one piece a chain, and
+# the chain's clk_core flops go before, between and after the piece's runs of one domain. A chain thus
+# crosses only between clk_core and another clock, never from clk_cfg straight to clk_tdc, whose
+# clocks have no fixed phase. Chain lengths differ by one flop at most.
 set core_domain clk_core
 if {![dict exists $domains $core_domain]} { utl::error FLW 918 "No $core_domain scan flops found." }
 set core_order [domain_order [dict get $domains $core_domain] first_stage second_stage tracker_bank trackers]
@@ -191,19 +192,37 @@ foreach domain [lsort -dictionary [dict keys $domains]] {
   lappend other_order {*}[domain_order [dict get $domains $domain] first_stage second_stage tracker_bank trackers]
 }
 set chain_lengths [balanced $flop_count $chain_count]
-set other_lengths [balanced [llength $other_order] $chain_count]
+set other_pieces [cut_pieces $other_order [balanced [llength $other_order] $chain_count] second_stage]
+
 set core_lengths {}
-foreach total $chain_lengths other $other_lengths {
-  set core [expr {$total - $other}]
-  if {$core < 2} { utl::error FLW 919 "Too few $core_domain flops to start and end every chain." }
-  lappend core_lengths [expr {$core / 2}] [expr {$core - $core / 2}]
+set chain_runs {}
+foreach total $chain_lengths piece $other_pieces {
+  set runs {}
+  set domain ""
+  foreach inst $piece {
+    if {[dict get $domain_of $inst] ne $domain} {
+      set domain [dict get $domain_of $inst]
+      lappend runs {}
+    }
+    lset runs end [concat [lindex $runs end] [list $inst]]
+  }
+  set core [expr {$total - [llength $piece]}]
+  if {$core < [llength $runs] + 1} { utl::error FLW 919 "Too few $core_domain flops to separate the other domains." }
+  lappend core_lengths {*}[balanced $core [expr {[llength $runs] + 1}]]
+  lappend chain_runs $runs
 }
 set core_pieces [cut_pieces $core_order $core_lengths second_stage]
-set other_pieces [cut_pieces $other_order $other_lengths second_stage]
+
 set chains {}
-for {set k 0} {$k < $chain_count} {incr k} {
-  lappend chains [concat [lindex $core_pieces [expr {2 * $k}]] [lindex $other_pieces $k] \
-    [lindex $core_pieces [expr {2 * $k + 1}]]]
+set index 0
+foreach runs $chain_runs {
+  set chain [lindex $core_pieces $index]
+  incr index
+  foreach run $runs {
+    lappend chain {*}$run {*}[lindex $core_pieces $index]
+    incr index
+  }
+  lappend chains $chain
 }
 
 # TEST CONTROL
