@@ -197,7 +197,7 @@ A cycle with both pulses is handled as the end followed by the start. At frame o
 Histogram stream
 ----------------
 
-After a frame closes and drains, the block streams one frame record on ``dsp_data`` with ``dsp_valid``/``dsp_ready`` handshakes. A beat is taken in a cycle with both high. ``dsp_valid``, ``dsp_data`` and ``dsp_last`` stay unchanged while ``dsp_valid`` is high and ``dsp_ready`` low. ``dsp_last`` marks the final beat. Without back-pressure the last beat is taken at most 600 ``clk_core`` cycles after ``seq_frame_end``, and the coarse and fine histograms are clear by then. The stream has ``1 + 6*NCAND + 4 + 512`` beats (535 at ``NCAND`` = 3).
+After a frame closes and drains, the block streams one frame record on ``dsp_data`` with ``dsp_valid``/``dsp_ready`` handshakes. A beat is taken in a cycle with both high. ``dsp_valid``, ``dsp_data`` and ``dsp_last`` stay unchanged while ``dsp_valid`` is high and ``dsp_ready`` low. ``dsp_last`` marks the final beat. It is low in every cycle in which ``dsp_valid`` is low, so it stays low between frames, while a core reset is asserted and after a stream is abandoned. Without back-pressure the last beat is taken at most 600 ``clk_core`` cycles after ``seq_frame_end``, and the coarse and fine histograms are clear by then. The stream has ``1 + 6*NCAND + 4 + 512`` beats (535 at ``NCAND`` = 3).
 
 .. list-table::
    :header-rows: 1
