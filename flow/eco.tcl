@@ -39,6 +39,120 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_signature $net]
 }
 
+# SRAM CLOCK OFFSET
+# The tree step places the SRAM clock pins by estimated wires, in steps of a whole trim cell. Here the
+# branch is set by the routed parasitics: the delay cells ahead of the branch root are sized to put the
+# pins' mean on the scheduled offset, then each macro's leaf buffer and trim cell are sized to bring
+# its pins to the same point.
+set schedule_file [file join [file dirname [info script]] skew_schedule.csv]
+set scheduled {}
+set stream [open $schedule_file]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^(#|pin,|\s*$)} $line]} continue
+  lassign [split $line ,] pin clock offset
+  dict set scheduled $pin $offset
+}
+close $stream
+
+set base_pins {}
+set sram_pins {}
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[get_name [lindex $clocks 0]] ne "clk_core"} continue
+  set name [get_full_name $pin]
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend sram_pins $pin
+  } elseif {![dict exists $scheduled $name] && ![string match scan_lockup_* $name]} {
+    lappend base_pins $pin
+  }
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+set sram_target [dict get $scheduled [get_full_name [lindex $sram_pins 0]]]
+proc offset_error {pins} {
+  return [expr {[mean_arrival $pins] - [mean_arrival $::base_pins] - $::sram_target}]
+}
+proc worst_slew {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+}
+
+# Sizes are chosen with placement estimates, since swapping a master drops the extracted parasitics
+# of its nets. Each leaf aims at the estimated offset that leaves no error with the routed wires, and
+# all leaves are tried at each size together, so that a handful of timing updates serve the choice.
+# The extracted parasitics are read again afterwards, which swapped masters keep, since their pin
+# names stay.
+proc swap_master {cell master} {
+  [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $master]
+}
+proc leaf_errors {leaves} {
+  estimate_parasitics -placement
+  return [dict map {sram pins} $leaves { offset_error $pins }]
+}
+set leaves {}
+foreach pin $sram_pins {
+  dict lappend leaves [file dirname [file dirname [get_full_name $pin]]] $pin
+}
+proc leaf_mean {errors} {
+  return [expr {[tcl::mathop::+ {*}[dict values $errors]] / [dict size $errors]}]
+}
+set leaf_buffers [dict map {sram pins} $leaves { get_cells $sram/sram_clock_leaf* }]
+set routed [dict map {sram pins} $leaves { offset_error $pins }]
+set estimated [leaf_errors $leaves]
+set wanted [dict map {sram error} $estimated { expr {$error - [dict get $routed $sram]} }]
+
+# The delay cells ahead of the branch root move every pin, so they are sized first, for the mean.
+set families {
+  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+}
+set wanted_mean [expr {[leaf_mean $estimated] - [leaf_mean $routed]}]
+foreach cell [get_cells sram_clock_delay*] {
+  set current [get_property $cell ref_name]
+  set best [list $current [expr {abs([leaf_mean $estimated] - $wanted_mean)}]]
+  foreach master [lsearch -inline $families "*$current*"] {
+    if {$master eq $current} continue
+    swap_master $cell $master
+    set error [expr {abs([leaf_mean [leaf_errors $leaves]] - $wanted_mean)}]
+    if {$error < [lindex $best 1]} { set best [list $master $error] }
+  }
+  swap_master $cell [lindex $best 0]
+}
+
+# Then each leaf buffer, for its own macro
+set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set original [dict map {sram buffer} $leaf_buffers { get_property $buffer ref_name }]
+set trials {}
+foreach size $sizes {
+  dict for {sram buffer} $leaf_buffers { swap_master $buffer $size }
+  set errors [leaf_errors $leaves]
+  dict for {sram pins} $leaves {
+    if {[worst_slew $pins] <= 0.15} { dict lappend trials $sram [list $size [dict get $errors $sram]] }
+  }
+}
+dict for {sram buffer} $leaf_buffers {
+  set best [list [dict get $original $sram] 1e9]
+  foreach trial [dict get $trials $sram] {
+    lassign $trial size error
+    if {abs($error - [dict get $wanted $sram]) < [lindex $best 1]} {
+      set best [list $size [expr {abs($error - [dict get $wanted $sram])}]]
+    }
+  }
+  swap_master $buffer [lindex $best 0]
+}
+set estimated_after [leaf_errors $leaves]
+
+foreach {corner spef} $::env(ECO_SPEF) {
+  read_spef -corner $corner $spef
+}
+dict for {sram pins} $leaves {
+  puts [format "ECO %s clock pins: offset error %+.3f ns routed, %+.3f ns expected after sizing %s to %s" $sram \
+    [dict get $routed $sram] [expr {[dict get $routed $sram] + [dict get $estimated_after $sram] - [dict get $estimated $sram]}] \
+    [get_full_name [dict get $leaf_buffers $sram]] [get_property [dict get $leaf_buffers $sram] ref_name]]
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
