@@ -156,9 +156,10 @@ dict for {sram pins} $leaves {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+# The parasitics are sign-off's own, so the margins need only cover the rerouted nets.
 repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
 

@@ -6,6 +6,7 @@ import klayout.lay as lay
 # LAYERS
 # Name, legend text, fill, frame, dither pattern (0 solid, 1 hollow)
 style = [
+    ("space", None, 0xffffff, 0xffffff, 1),
     ("outline", None, 0xffffff, 0x000000, 1),
     ("blockage", None, 0xeeeeee, 0xb0b0b0, 0),
     ("macro", "SRAM", 0xf2e6a0, 0x8a6d00, 0),
@@ -49,6 +50,8 @@ for name, text, *_ in style:
     canvas.shapes(layers[name]).insert(db.Box(x, y - swatch, x + swatch, y))
     canvas.shapes(layers["legend"]).insert(db.Text(text, db.Trans(x + int(1.5 * swatch), y - swatch // 2)))
     y -= int(1.8 * swatch)
+# An empty frame around die and legend, so that the picture holds the whole text
+canvas.shapes(layers["space"]).insert(db.Box(outline.left, outline.bottom, x + 13 * swatch, outline.top))
 
 # PICTURE
 view = lay.LayoutView()
@@ -57,7 +60,7 @@ view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.set_config("text-visible", "true")
 view.set_config("default-text-size", str(swatch * 0.8 * picture.dbu))
-view.set_config("text-font", "1")
+view.set_config("text-font", "0")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
