@@ -162,6 +162,7 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
+report_worst "after repair, before routing"
 
 # WIRES OF TOUCHED NETS
 set touched 0

@@ -50,8 +50,11 @@ read_sdc $sdc_file
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
 } else {
+  # CLOCK_ESTIMATE=global_routing takes the wires of a globally routed database instead.
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
+  set estimate placement
+  if {[info exists ::env(CLOCK_ESTIMATE)]} { set estimate $::env(CLOCK_ESTIMATE) }
+  estimate_parasitics -$estimate
 }
 
 # SCHEDULE
