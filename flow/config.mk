@@ -70,10 +70,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # MARGINS
-# Repair aims past zero by what sign-off's extraction took away on earlier runs: on r03 the SRAM-input
-# hold paths that the flow had repaired to +0.05 ns read -0.03 to -0.05 ns at sign-off, so hold gets
-# 0.12 ns; setup read about 0.3 ns worse at sign-off than in the flow outside the readout path, whose
-# long wires the readout register stage now ends.
+# Sign-off extracts with the flow's own rules: its typical corner equals the flow's extraction net for
+# net, and its slow corner takes 1.12 times the capacitance (r06). Repair works on estimates before
+# routing, which read the long readout nets about a quarter short (0.43 pF at global routing, 0.59 pF
+# extracted, on r06). Setup gets 0.3 ns, which covers the 12% on a typical 2.5 ns of wire and cell
+# load; the long nets are left to the ECO, which repairs on sign-off's parasitics. Hold gets 0.12 ns,
+# since on r03 the SRAM-input paths repaired to +0.05 ns read -0.03 to -0.05 ns at sign-off.
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.12
 # Slew and capacitance are repaired 15% inside the Liberty limits, since sign-off reads them at every
