@@ -57,23 +57,27 @@ scan-shift:
 # ECO
 # The last violations are repaired on the base variant's routed database, with the parasitics that
 # sign-off extracts from that layout, and routed again as the variant eco, which sign-off judges.
-ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/eco
-PRE_ECO_OUT ?= build/signoff/pre_eco
-ECO_SPEF = slow $(abspath $(PRE_ECO_OUT))/parasitics/slow_1p08V_125C.spef \
-	fast $(abspath $(PRE_ECO_OUT))/parasitics/fast_1p32V_m40C.spef
-.PHONY: route-base pre-eco-parasitics eco
-route-base:
+ECO_SPEF = slow $(abspath build/signoff/pre_$(1))/parasitics/slow_1p08V_125C.spef \
+	fast $(abspath build/signoff/pre_$(1))/parasitics/fast_1p32V_m40C.spef
+.PHONY: base eco
+base:
 	$(ORFS) finish
 
-pre-eco-parasitics: route-base
-	signoff run signoff/narwhal_hst.toml -D variant=$(FLOW_VARIANT) --only parasitics -j $(NUM_CORES) --out $(PRE_ECO_OUT)
-
-eco: pre-eco-parasitics
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_base.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_3_base.sdc
-	$(ORFS_VARIANT)eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SPEF="$(ECO_SPEF)"
-	$(ORFS_VARIANT)eco do-finish do-gds
+# The round is rebuilt when the base layout or the ECO scripts change.
+define eco_round
+$(2): $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/6_final.gds
+$(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/6_final.gds: $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/6_final.gds \
+		flow/eco.tcl flow/eco_antennas.tcl | $(1)
+	signoff run signoff/narwhal_hst.toml -D variant=$(1) --only parasitics -j $(NUM_CORES) --out build/signoff/pre_$(2)
+	mkdir -p $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)
+	cp $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/5_route.odb $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/5_3_base.odb
+	cp $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/5_route.sdc $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/5_3_base.sdc
+	$(ORFS_VARIANT)$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SPEF="$(call ECO_SPEF,$(2))"
+	$(ORFS_VARIANT)$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_antennas.tcl RUN_LOG_NAME_STEM=5_eco_antennas
+	$(ORFS_VARIANT)$(2) do-finish do-gds
+endef
+$(eval $(call eco_round,base,eco))
+$(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/base/6_final.gds: | base
 
 # HAND-OFF VIEWS
 # Views come from the variant that sign-off judges. Each timing view is written in a session of its
@@ -85,18 +89,20 @@ VIEWS_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(VIEWS_VARIANT)
 VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_CORNERS = slow typ fast
 VIEWS_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
-VIEWS_CLOCK_CHECK ?= scripts/clock_check.tcl
-# The kit's extraction rules: maximum RC at the slow corner, minimum at the fast one.
-RCX_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-RCX_slow = $(RCX_DIR)/ihp-sg13g2.max.magic.rules
-RCX_typ = $(RCX_DIR)/ihp-sg13g2.nom.magic.rules
-RCX_fast = $(RCX_DIR)/ihp-sg13g2.min.magic.rules
+# Parasitics are extracted once with the platform's rules, as sign-off extracts them, and each corner's
+# SPEF scales the capacitance in its header as sign-off's do: 12% up at the slow corner, 12% down at the
+# fast one. The kit's magic-derived min, nom and max rules are not used: their slow extraction gave
+# 2,669 pF in all against the flow's 843 pF.
+VIEWS_RCX = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+C_UNIT_slow = 1.12
+C_UNIT_typ = 1
+C_UNIT_fast = 0.88
 VIEWS_FILES = $(addprefix $(VIEWS)/,narwhal_hst.gds narwhal_hst.lef narwhal_hst.v narwhal_hst_physical.v \
 	$(foreach corner,$(VIEWS_CORNERS),narwhal_hst_$(corner).spef narwhal_hst_$(corner).lib) \
-	func.sdc shift.sdc crossings.sdc skew_schedule.csv scan_chains.csv)
+	func.sdc shift.sdc crossings.sdc skew_schedule.csv scan_chains.csv scan_order.csv)
 
 .PHONY: views views-build views-refresh views-check
-views: eco
+views: $(if $(filter base,$(VIEWS_VARIANT)),base,eco)
 	$(MAKE) views-build
 
 views-build: $(VIEWS_FILES)
@@ -118,9 +124,13 @@ $(VIEWS)/narwhal_hst.lef: $(VIEWS)/work/abstract.lef $(VIEWS)/narwhal_hst.v
 	python3 scripts/views_lef.py $< $@
 	python3 scripts/check_lef.py $@ --netlist $(VIEWS)/narwhal_hst.v || (rm $@; exit 1)
 
-$(VIEWS)/narwhal_hst_%.spef: $(VIEWS_ODB) | $(VIEWS)/work
-	VIEWS_ODB=$< VIEWS_RCX=$(RCX_$*) VIEWS_SPEF=$@ \
-		$(VIEWS_OPENROAD) scripts/views_spef.tcl >$(VIEWS)/work/spef_$*.log 2>&1 || (tail $(VIEWS)/work/spef_$*.log; exit 1)
+$(VIEWS)/work/extracted.spef: $(VIEWS_ODB) | $(VIEWS)/work
+	VIEWS_ODB=$< VIEWS_RCX=$(VIEWS_RCX) VIEWS_SPEF=$@ \
+		$(VIEWS_OPENROAD) scripts/views_spef.tcl >$(VIEWS)/work/spef.log 2>&1 || (tail $(VIEWS)/work/spef.log; exit 1)
+
+$(VIEWS)/narwhal_hst_%.spef: $(VIEWS)/work/extracted.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(C_UNIT_$*) PF/' $< >$@
+	grep -q '^\*C_UNIT $(C_UNIT_$*) PF$$' $@ || (rm $@; echo "$< has no *C_UNIT 1 PF line to scale"; exit 1)
 
 $(VIEWS)/narwhal_hst_%.lib: $(VIEWS)/narwhal_hst_%.spef constraints/func.sdc constraints/crossings.sdc
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_SDC=constraints/func.sdc VIEWS_LIB=$@ \
@@ -130,15 +140,17 @@ $(VIEWS)/%.sdc: constraints/%.sdc | $(VIEWS)/work
 	cp $< $@
 
 # The clock check fails on any miss, but still writes the offsets it measured.
-$(VIEWS)/skew_schedule.csv: $(VIEWS)/narwhal_hst_slow.spef flow/skew_schedule.csv $(VIEWS_CLOCK_CHECK)
+$(VIEWS)/skew_schedule.csv: $(VIEWS)/narwhal_hst_slow.spef flow/skew_schedule.csv scripts/clock_check.tcl
 	rm -f $@
-	CLOCK_ODB=$(VIEWS_ODB) CLOCK_SPEF=$< CLOCK_OFFSETS=$@ \
-		$(VIEWS_OPENROAD) $(VIEWS_CLOCK_CHECK) >$(VIEWS)/work/clock_check.log 2>&1 || true
+	CLOCK_ODB=$(VIEWS_ODB) CLOCK_SPEF=$< ACHIEVED_CSV=$@ \
+		$(VIEWS_OPENROAD) scripts/clock_check.tcl >$(VIEWS)/work/clock_check.log 2>&1 || true
 	grep -E "^(FAIL|CLOCK CHECK)" $(VIEWS)/work/clock_check.log || true
-	test -s $@ || (echo "$(VIEWS_CLOCK_CHECK) wrote no offsets, see $(VIEWS)/work/clock_check.log"; exit 1)
+	test -s $@ || (echo "scripts/clock_check.tcl wrote no offsets, see $(VIEWS)/work/clock_check.log"; exit 1)
+	test $$(grep -vc '^#' $@) -eq $$(grep -vc '^#' flow/skew_schedule.csv) || \
+		(echo "$@ misses scheduled pins that the layout does not have"; exit 1)
 
-$(VIEWS)/scan_chains.csv: $(VIEWS)/narwhal_hst.v
-	python3 scripts/views_scan.py --netlist $< --summary $@ --order $(VIEWS)/scan_order.csv
+$(VIEWS)/scan_chains.csv $(VIEWS)/scan_order.csv &: $(VIEWS)/narwhal_hst.v
+	python3 scripts/views_scan.py --netlist $< --summary $(VIEWS)/scan_chains.csv --order $(VIEWS)/scan_order.csv
 
 # The LEF and the three timing views are committed under views/, and sign-off compares them with the
 # ones just built.
@@ -148,8 +160,8 @@ views-refresh:
 # Each check passes on the built view and fails on each bad input, at the item that the input breaks.
 LIBERTY_CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 LIBERTY_CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-CHECK_LIBERTY = python3 scripts/check_liberty.py --netlist $(LIBERTY_CHECK_NETLIST) --spef $(LIBERTY_CHECK_SPEF) \
-	--threads $(NUM_CORES)
+CHECK_LIBERTY = python3 scripts/check_liberty.py --corner slow --netlist $(LIBERTY_CHECK_NETLIST) \
+	--spef $(LIBERTY_CHECK_SPEF) --threads $(NUM_CORES)
 views-check:
 	python3 scripts/check_lef.py $(VIEWS)/narwhal_hst.lef --netlist $(VIEWS)/narwhal_hst.v
 	! python3 scripts/check_lef.py tests/cases/lef_pin_wrong_edge.lef >$(VIEWS)/work/lef_wrong_edge.log
@@ -171,5 +183,6 @@ signoff: views
 own-checks:
 	scripts/xcheck.sh --self-test
 	scripts/scan_shift.sh $(SIGNOFF_OUT)/layout/final.v
-	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	CLOCK_ODB=$(VIEWS_RESULTS)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		openroad -exit -no_init -no_splash -threads 4 scripts/clock_check.tcl
+	$(MAKE) views-check

@@ -160,21 +160,8 @@ global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-
-# Endpoints that hold repair leaves (removal checks among them) each get a delay cell of their own.
-set mended 0
-foreach corner {slow fast} {
-  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-    set pin [get_property $path endpoint]
-    if {[$pin is_top_level_port]} continue
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name hold_mend -net_name hold_mend
-    incr mended
-  }
-}
-puts "ECO: $mended hold endpoints mended with a delay cell"
 detailed_placement
 check_placement -verbose
-report_worst "after repair, before routing"
 
 # WIRES OF TOUCHED NETS
 set touched 0

@@ -98,3 +98,58 @@ The tracker clocks of banks 2 and 3
      - +0.891
 
 The clock gates of banks 2 and 3 sit in the east column's bank channels and hang on the tree builder's delay buffers in the spine. Their nets (``delaynet_1_clk_core``, ``delaynet_2_clk_core``, ``clknet_1_1_0_clk_core``) route around the fine SRAMs in 1.5 to 2.1 mm, against about 0.6 mm of Steiner estimate, and the gate's clock input of bank 2 arrives at 1.898 ns with a 0.615 ns edge instead of 1.081 ns. The tree builder inserted those delay buffers to balance the gated subtrees on the estimates, and the hook then trimmed the trackers on the same estimates. Global routing estimates see part of the detour, so trimming at global route would not settle it either. The fix belongs in the tree: drive the east column's gates from a trunk that runs along the bank channels, or place the gates in the spine beside the trunk, and measure the tracker offsets on routed parasitics before the ECO. It was not tried in this session.
+
+ECO round 1
+-----------
+
+``flow/eco.tcl`` (commit 51240ea) read sign-off's slow and fast parasitics of the base and first sized the SRAM clock branch. The routed errors of the eight SRAMs against the -0.35 ns schedule ran from -0.094 to +0.110 ns; after sizing, the estimate expected -0.095 to +0.067 ns. Repair then worked on sign-off's parasitics::
+
+   ECO before repair, slow corner: setup -6.017 ns, hold 0.277 ns
+   ECO before repair, fast corner: setup 2.466 ns, hold -0.190 ns
+   repair_design: 79 resized, 19 buffers, 213 nets repaired
+   repair_timing setup: 170 endpoints, 44 resized, 3 buffers; hold: 259 endpoints, 45 hold buffers
+   ECO: 1013 nets changed or new
+
+The touched nets were rerouted (no violation after the sixth iteration). One antenna fault remained on ``u_bank2/_619_/S``; ``flow/eco_antennas.tcl`` cleared it with two diodes in one round. The whole ECO round took 70 minutes on 8 threads.
+
+Sign-off of ECO round 1
+-----------------------
+
+``signoff run signoff/narwhal_hst.toml -j 6 --record`` on the variant eco, both modes, all corners::
+
+   fail setup/func/slow_1p08V_125C: -1.683 ns, u_bank2/u_fine/c4_word_valid$_DFF_PN0_/Q to u_readout/s3_data[8]$_DFF_PN0_/D; 45 of 16974 endpoints miss, by 15.09 ns in all
+   fail output_hold/func/fast_1p32V_m40C: -0.007757 ns, u_readout/dsp_data[50]$_DFFE_PN0P_/Q to dsp_data[50]; 13 of 112 endpoints miss
+   fail slew/func/slow_1p08V_125C: 39 pins over; worst u_readout/_4806_/C1 3.865 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 31 pins over; worst u_crossbar/u_queue0/_1867_/Y 353.6 fF (at most 300)
+   fail capacitance/func/fast_1p32V_m40C: 1 pins over; worst u_bank3/u_fine/u_sram/u_macro/B_DOUT[7] 69.7 fF (at most 64)
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.92528 ns (at most 0.5), u_bank2/u_zone1/cand_bin[21]$_DFFE_PN0P_/CLK at 2.899, mean 1.974
+   pass total: 113.9 mW on the run test=workload, mode func, corner typ_1p20V_25C
+
+Every hold and removal check passes in both modes. The tracker registers that fail port skew are scan port registers: chain 0 ends and chain 1 starts on trackers of bank 3 (``u_bank3/u_zone2/cand_bin[17]``, ``cand_bin[23]``), since the clk_core pieces of a chain start and end wherever the placement order puts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, slow corner
+     - base
+     - ECO round 1
+   * - setup WNS, ns
+     - -6.017
+     - -1.683
+   * - setup failing endpoints
+     - 525
+     - 45
+   * - hold WNS (fast), ns
+     - -0.190
+     - no miss
+   * - removal WNS (fast), ns
+     - -0.140
+     - no miss
+   * - slew pins over (slow)
+     - 174
+     - 39
+   * - capacitance pins over (slow)
+     - 109
+     - 31
+
+Own checks on the ECO database: ``scripts/clock_check.tcl`` with sign-off's slow parasitics fails insertion (3.208 ns), skew (1.692 ns) and the tracker offsets (+0.618 ns mean, 1.124 ns worst), and passes the SRAM offsets (-0.303 ns mean, worst 0.132 ns), the port registers (0.154 ns), the means (spread 0.028 ns) and the hold buffers (1,640, 2.28% of the cell area). The scan shift simulation of sign-off's final netlist passes all eight chains, and the four-state check passes.

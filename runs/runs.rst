@@ -72,3 +72,25 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 
      - 1,155,363
      - ``r05_readout_stage.rst``
+   * - r06
+     - 0d8030f
+     - GDS (base variant), closure base on a new machine
+     - -6.017 (sign-off)
+     - -467.5 (sign-off)
+     - -0.190 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 75,974 (after the tree)
+     - 1,173,719
+     - ``r06_closure_base.rst``
+   * - r06 eco
+     - 51240ea, 2d48bb1
+     - ECO round 1 on r06, GDS, whole sign-off run (release 1.0)
+     - -1.683 (sign-off)
+     - -15.09 (sign-off)
+     - met (both modes, every corner)
+     - 0
+     - 0 (router); sign-off DRC and LVS pass
+     - 
+     - 1,174,951
+     - ``r06_closure_base.rst``

@@ -40,8 +40,8 @@ def parse_arguments():
     layout.add_argument("--netlist", default=environment("LIBERTY_CHECK_NETLIST"), help="final netlist")
     parser.add_argument("--spef", default=environment("LIBERTY_CHECK_SPEF"), help="parasitics at the corner")
     parser.add_argument("--sdc", default=environment("LIBERTY_CHECK_SDC", "constraints/func.sdc"))
-    parser.add_argument("--tolerance-ns", type=float, default=0.010)
-    parser.add_argument("--tolerance-pct", type=float, default=2.0)
+    parser.add_argument("--tolerance-ns", type=float, default=0.005)
+    parser.add_argument("--tolerance-pct", type=float, default=0.5)
     parser.add_argument("--threads", default=environment("NUM_CORES", "3"))
     parser.add_argument("--log", help="openroad log, kept")
     return parser.parse_args()
@@ -217,8 +217,8 @@ def main():
     # LAYOUT
     with tempfile.TemporaryDirectory() as folder:
         figures_path = os.path.join(folder, "figures.csv")
-        environment = dict(os.environ,
-                           LIBERTY_CHECK_SPEF=os.path.abspath(arguments.spef),
+        environment = {name: value for name, value in os.environ.items() if not name.startswith("LIBERTY_CHECK_")}
+        environment.update(LIBERTY_CHECK_SPEF=os.path.abspath(arguments.spef),
                            LIBERTY_CHECK_SDC=os.path.abspath(arguments.sdc),
                            LIBERTY_CHECK_CORNER=arguments.corner,
                            LIBERTY_CHECK_INPUTS=" ".join(f"{{{port}}} {clock}" for port, clock in INPUTS),
@@ -228,7 +228,6 @@ def main():
             environment["LIBERTY_CHECK_ODB"] = os.path.abspath(arguments.odb)
         else:
             environment["LIBERTY_CHECK_NETLIST"] = os.path.abspath(arguments.netlist)
-        environment.pop("LIBERTY_CHECK_ODB" if arguments.netlist else "LIBERTY_CHECK_NETLIST", None)
         script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_liberty.tcl")
         log = arguments.log or os.path.join(folder, "openroad.log")
         with open(log, "w") as handle:
@@ -247,14 +246,29 @@ def main():
             figures = list(csv.DictReader(handle))
 
     # COMPARISON
-    kinds = {"setup": ("setup_rising", "constraint", "related_pin_transition", "constrained_pin_transition"),
-             "clock_to_output": ("rising_edge", "cell", "input_net_transition", "total_output_net_capacitance")}
+    kinds = {"setup": ("setup_rising", "{}_constraint", "related_pin_transition", "constrained_pin_transition"),
+             "clock_to_output": ("rising_edge", "cell_{}", "input_net_transition", "total_output_net_capacitance")}
     for figure in figures:
+        if figure["kind"].startswith("insertion"):
+            pin = find_pin(cell, figure["port"])
+            timing_type = {"insertion_min": "min_clock_tree_path", "insertion_max": "max_clock_tree_path"}[figure["kind"]]
+            timing = arc(pin, None, timing_type) if pin else None
+            tables = [group for group in timing["groups"] if group["kind"] == f"cell_{figure['edge']}"] if timing else []
+            if not tables:
+                verdict(0, "insertion", f"{figure['port']}: no {timing_type} arc in the view")
+                continue
+            view = Table(tables[0], templates).at({}) * time_scale
+            layout = float(figure["ns"])
+            allowed = max(arguments.tolerance_ns, abs(layout) * arguments.tolerance_pct / 100)
+            verdict(abs(view - layout) <= allowed, "insertion",
+                    f"{figure['port']} {figure['edge']} {timing_type}: view {view:.3f} ns, layout {layout:.3f} ns, "
+                    f"difference {view - layout:+.3f} ns, allowed {allowed:.3f}")
+            continue
         timing_type, table_kind, clock_variable, other_variable = kinds[figure["kind"]]
         label = f"{figure['port']} {figure['edge']}"
         pin = find_pin(cell, figure["port"])
         timing = arc(pin, figure["clock"], timing_type) if pin else None
-        tables = [group for group in timing["groups"] if group["kind"] == f"{table_kind}_{figure['edge']}"] \
+        tables = [group for group in timing["groups"] if group["kind"] == table_kind.format(figure["edge"])] \
             if timing else []
         if not tables:
             verdict(0, figure["kind"], f"{label}: no {timing_type} arc from {figure['clock']} in the view")
@@ -263,7 +277,9 @@ def main():
         if figure["kind"] == "setup":
             quantities[other_variable] = float(figure["port_slew_ns"]) / time_scale
         else:
-            quantities[other_variable] = float(figure["load_pf"]) / load_scale
+            # A timing tool adds the output's own capacitance, its wire inside the block, to the load outside.
+            own = float(pin["attributes"].get("capacitance", 0.0)) * load_scale
+            quantities[other_variable] = (float(figure["load_pf"]) + own) / load_scale
         view = Table(tables[0], templates).at(quantities) * time_scale
         layout = float(figure["ns"])
         allowed = max(arguments.tolerance_ns, abs(layout) * arguments.tolerance_pct / 100)

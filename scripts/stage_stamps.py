@@ -30,13 +30,16 @@ OLD_DATE = 946684800  # 2000-01-01
 
 
 def config_sections(path):
+    """Settings of each section of config.mk; comments and blank lines do not count."""
     sections = {}
     name = ""
     for line in open(path):
         heading = re.match(r"^# ([A-Z][A-Z ]+)$", line.rstrip("\n"))
         if heading:
             name = heading.group(1)
-        sections.setdefault(name, []).append(line)
+        sections.setdefault(name, [])
+        if line.strip() and not line.lstrip().startswith("#"):
+            sections[name].append(line)
     return sections
 
 

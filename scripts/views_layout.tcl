@@ -16,5 +16,5 @@ read_db $::env(VIEWS_ODB)
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_RAW_LEF)
 
 # NETLIST WITH PHYSICAL CELLS
-# Fill, decap, tap and antenna cells connect only to the supplies, so this netlist carries them.
+# Every cell, fill, decap and antenna cells too, with the supply pins of each.
 write_verilog -include_pwr_gnd $::env(VIEWS_PHYSICAL_NETLIST)

@@ -19,7 +19,7 @@ def parse_arguments():
     parser.add_argument("--top", default="narwhal_hst")
     parser.add_argument("--summary", required=True, help="CSV with one row a chain")
     parser.add_argument("--order", required=True, help="CSV with every stage of every chain in shift order")
-    parser.add_argument("--test-clock", default="one 25 MHz tester clock on clk_core, clk_cfg and clk_tdc")
+    parser.add_argument("--test-clock", default="25 MHz tester clock on clk_core clk_cfg clk_tdc")
     return parser.parse_args()
 
 

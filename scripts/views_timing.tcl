@@ -13,59 +13,25 @@ foreach name {VIEWS_ODB VIEWS_SPEF VIEWS_SDC} {
 }
 set corner $::env(VIEWS_CORNER)
 
-# The kit's cell library at each corner, as the flow and sign-off read them
-set kit_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-
-proc corner_library {pattern} {
-  set files [glob -nocomplain $pattern]
-  if {[llength $files] != 1} {
-    puts "ERROR: [llength $files] Liberty files match $pattern"
-    exit 1
-  }
-  return [lindex $files 0]
-}
-
 # DESIGN AT ONE CORNER
 # Only this corner is loaded, so that no other corner's delays reach the view.
 read_db $::env(VIEWS_ODB)
-read_liberty [corner_library $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $kit_corners $corner].lib]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isBlock]} {
-      read_liberty [corner_library $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/[$master getName]_${corner}_*.lib]
-    }
-  }
-}
+source [file join [file dirname [info script]] views_corner.tcl]
 
 # CONSTRAINTS
-# The clock ports keep no driving cell: write_timing_model would count its delay into every arc, and
-# the chip's own tree drives these pins. Other ports keep theirs.
-set ::undriven {}
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-  }
-  set kept {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] in $clock_ports} {
-      lappend ::undriven [get_full_name $port]
-    } else {
-      lappend kept $port
-    }
-  }
-  if {[llength $kept]} {
-    sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
-  }
-}
+source [file join [file dirname [info script]] views_sdc.tcl]
+
+# The view sweeps the load on each output, so the SDC's port loads stay out. Read with the parasitics,
+# they would be counted once in the delay at no load and again along the table.
+proc set_load {args} {}
+
 # The constraints are read as sign-off reads them, with the scan enable held.
 unset -nocomplain ::env(NARWHAL_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 read_spef $::env(VIEWS_SPEF)
 set_propagated_clock [all_clocks]
-puts "Clock ports without a driving cell: [lsort -unique $::undriven]"
+puts "Clock ports without a driving cell: [lsort -unique $::undriven_clock_ports]"
 
 # TIMING VIEW
 write_timing_model -library_name narwhal_hst_$corner -cell_name narwhal_hst $::env(VIEWS_LIB)

@@ -100,3 +100,12 @@ reason = "asynchronous resets, released through two-flop synchronizers in each d
 scheme = "synchroniser"
 from = ["u_rst_lane_wr.stage2"]
 reason = "the lane write-side reset enters clk_core as a flush through a two-flop synchronizer"
+
+# The committed abstract and timing views are the ones that make views rebuilds from the judged layout.
+[[rebuilt]]
+committed = "views/narwhal_hst.lef"
+built = "build/views/narwhal_hst.lef"
+
+[[rebuilt]]
+committed = "views/narwhal_hst_*.lib"
+built = "build/views/narwhal_hst_*.lib"
