@@ -153,3 +153,13 @@ Every hold and removal check passes in both modes. The tracker registers that fa
      - 31
 
 Own checks on the ECO database: ``scripts/clock_check.tcl`` with sign-off's slow parasitics fails insertion (3.208 ns), skew (1.692 ns) and the tracker offsets (+0.618 ns mean, 1.124 ns worst), and passes the SRAM offsets (-0.303 ns mean, worst 0.132 ns), the port registers (0.154 ns), the means (spread 0.028 ns) and the hold buffers (1,640, 2.28% of the cell area). The scan shift simulation of sign-off's final netlist passes all eight chains, and the four-state check passes.
+
+ECO round 2 (not in the release)
+--------------------------------
+
+A second round on the variant eco, with sign-off's parasitics of that layout, first stopped in repair::
+
+   repair_design -verbose -cap_margin 15 -slew_margin 15 -match_cell_footprint
+   [ERROR EST-0104] inconsistent parasitics state
+
+The SRAM clock sizing swaps masters in the database, which leaves their nets with pending estimates; reading the extracted parasitics afterwards does not clear them. With an estimate before the extracted parasitics are read again, the round went through repair (140 nets, 17 cells resized, 3 buffers, 2 hold buffers, 142 nets rerouted). It was started too late to be signed off in this session, so release 1.0 keeps round 1, and ``flow/eco.tcl`` stays as round 1 ran it.
