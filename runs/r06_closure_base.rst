@@ -124,8 +124,10 @@ Sign-off of ECO round 1
    fail capacitance/func/fast_1p32V_m40C: 1 pins over; worst u_bank3/u_fine/u_sram/u_macro/B_DOUT[7] 69.7 fF (at most 64)
    fail port_skew/func/slow_1p08V_125C/clk_core: 0.92528 ns (at most 0.5), u_bank2/u_zone1/cand_bin[21]$_DFFE_PN0P_/CLK at 2.899, mean 1.974
    pass total: 113.9 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   PASS  drc          3 of 3 items passed, 4988 s
+   SIGNOFF FAIL narwhal_hst (not signed off): 26 passed; failed: slack, clocks; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-Every hold and removal check passes in both modes. The tracker registers that fail port skew are scan port registers: chain 0 ends and chain 1 starts on trackers of bank 3 (``u_bank3/u_zone2/cand_bin[17]``, ``cand_bin[23]``), since the clk_core pieces of a chain start and end wherever the placement order puts them.
+Slack and clocks failed only through rows of the open list that came from r03 and no longer matched a miss; the list was renewed for this layout while the run went on. DRC passed with 862 rules, and LVS, IR (0.169% and 0.104%), gate-level simulation, equivalence, the RTL check and the mutants passed. Every hold and removal check passes in both modes. The tracker registers that fail port skew are scan port registers: chain 0 ends and chain 1 starts on trackers of bank 3 (``u_bank3/u_zone2/cand_bin[17]``, ``cand_bin[23]``), since the clk_core pieces of a chain start and end wherever the placement order puts them.
 
 .. list-table::
    :header-rows: 1
@@ -162,4 +164,34 @@ A second round on the variant eco, with sign-off's parasitics of that layout, fi
    repair_design -verbose -cap_margin 15 -slew_margin 15 -match_cell_footprint
    [ERROR EST-0104] inconsistent parasitics state
 
-The SRAM clock sizing swaps masters in the database, which leaves their nets with pending estimates; reading the extracted parasitics afterwards does not clear them. With an estimate before the extracted parasitics are read again, the round went through repair (140 nets, 17 cells resized, 3 buffers, 2 hold buffers, 142 nets rerouted). It was started too late to be signed off in this session, so release 1.0 keeps round 1, and ``flow/eco.tcl`` stays as round 1 ran it.
+The SRAM clock sizing swaps masters in the database, which leaves their nets with pending estimates; reading the extracted parasitics afterwards does not clear them. With an estimate before the extracted parasitics are read again, the round went through repair (140 nets, 17 cells resized, 3 buffers, 2 hold buffers, 142 nets rerouted). Sign-off's timing checks on round 2 (``--only parasitics,slack,electrical,clocks``, after its own antenna step, fill and GDS)::
+
+   fail setup/func/slow_1p08V_125C: -1.0273 ns, u_readout/s2_cand[3]$_DFF_PN0_/Q to u_readout/s3_data[35]$_DFF_PN0_/D; 3 of 16974 endpoints miss, by 1.224 ns in all
+   fail output_hold/func/fast_1p32V_m40C: -0.008792 ns, u_readout/dsp_data[50]$_DFFE_PN0P_/Q to dsp_data[50]; 17 of 112 endpoints miss
+   fail slew/func/slow_1p08V_125C: 33 pins over; worst u_readout/_4806_/C1 3.866 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 27 pins over; worst u_crossbar/u_queue0/_1867_/Y 353.6 fF (at most 300)
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.92849 ns (at most 0.5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, slow corner
+     - ECO round 1
+     - ECO round 2
+   * - setup WNS, ns
+     - -1.683
+     - -1.027
+   * - setup TNS, ns
+     - -15.09
+     - -1.224
+   * - setup failing endpoints
+     - 45
+     - 3
+   * - slew / capacitance pins over
+     - 39 / 31
+     - 33 / 27
+   * - output hold misses (fast)
+     - 13
+     - 17
+
+Round 2 gains on setup but leaves the same long nets over their slew and capacitance limits, since repair_design on sign-off's parasitics does not see them as violations after its margins. It was not taken through a whole sign-off run in this session, so release 1.0 keeps round 1, and ``flow/eco.tcl`` stays as round 1 ran it. A second round needs the estimate before the extracted parasitics are read again, as described above.

@@ -94,3 +94,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 
      - 1,174,951
      - ``r06_closure_base.rst``
+   * - r06 eco2
+     - (not committed; see the record)
+     - ECO round 2 on r06, GDS, sign-off timing checks only
+     - -1.027 (sign-off)
+     - -1.224 (sign-off)
+     - met, output hold -0.009 at 17 outputs
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - ``r06_closure_base.rst``
