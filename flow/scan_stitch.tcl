@@ -225,6 +225,34 @@ foreach runs $chain_runs {
   lappend chains $chain
 }
 
+# CHAIN ENDS
+# The zone trackers are clocked late by the skew schedule, and a chain's end flops are port registers
+# of scan_in and scan_out, which must sit near the mean clock arrival. Where a chain would start or end
+# on a tracker, the nearest clk_core flop that is neither a tracker nor half of a synchronizer pair
+# moves to that end.
+set ends_moved 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set chain [lindex $chains $k]
+  foreach side {first last} {
+    set end [expr {$side eq "first" ? 0 : [llength $chain] - 1}]
+    if {![dict exists $tracker_bank [lindex $chain $end]]} continue
+    set order {}
+    for {set index 0} {$index < [llength $chain]} {incr index} { lappend order $index }
+    if {$side eq "last"} { set order [lreverse $order] }
+    foreach index $order {
+      set inst [lindex $chain $index]
+      if {[dict get $domain_of $inst] ne $core_domain || [dict exists $tracker_bank $inst] ||
+          [dict exists $first_stage $inst] || [dict exists $second_stage $inst]} continue
+      set chain [lreplace $chain $index $index]
+      set chain [expr {$side eq "first" ? [linsert $chain 0 $inst] : [concat $chain [list $inst]]}]
+      incr ends_moved
+      break
+    }
+  }
+  lset chains $k $chain
+}
+utl::report "Scan chain ends moved off tracker registers: $ends_moved"
+
 # TEST CONTROL
 # The flow's constraints hold scan_en and scan_mode constant, so repair_design leaves their nets alone.
 # Both get trees of buffers here, to keep every net within the Liberty fanout limit of eight.

@@ -278,13 +278,15 @@ for {set k 0} {$k < $chain_count} {incr k} {
   foreach flop [list [lindex $flops 0] [lindex $flops end]] {
     set domain [clock_root [$flop findITerm CLK] clock_cache]
     if {$domain ne "clk_core"} { lappend bad_ends "chain $k: [$flop getName] on $domain" }
+    # Zone trackers run late by the skew schedule, so they do not serve as port registers.
+    if {[string match u_bank*/u_zone* [$flop getName]]} { lappend bad_ends "chain $k: [$flop getName] is a tracker" }
   }
 }
 verdict [expr {[llength $broken] == 0}] chains "[llength $lengths] of $chain_count chains traced from scan_in to scan_out [lrange $broken 0 2]"
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
 verdict [expr {[llength $lengths] == $chain_count && $spread <= 1}] chain_balance "chain lengths $lengths"
 verdict [expr {[llength $lengths] == $chain_count && [llength $bad_ends] == 0}] chain_ends \
-  "[llength $bad_ends] chain ends off clk_core [lrange $bad_ends 0 3]"
+  "[llength $bad_ends] chain ends off clk_core or on trackers [lrange $bad_ends 0 3]"
 
 set ordered 1
 foreach upper {0 1 2} lower {1 2 3} {
