@@ -195,3 +195,12 @@ The SRAM clock sizing swaps masters in the database, which leaves their nets wit
      - 17
 
 Round 2 gains on setup but leaves the same long nets over their slew and capacitance limits, since repair_design on sign-off's parasitics does not see them as violations after its margins. It was not taken through a whole sign-off run in this session, so release 1.0 keeps round 1, and ``flow/eco.tcl`` stays as round 1 ran it. A second round needs the estimate before the extracted parasitics are read again, as described above.
+
+After the run
+-------------
+
+The stitcher now keeps trackers off chain ends, and the floorplan check fails a chain end on a tracker. On the release layout the extended check fails as it should, at the four ends that sign-off's port skew names::
+
+   FAIL  chain_ends     4 chain ends off clk_core or on trackers {chain 0: u_bank3/u_zone2/cand_bin\[17\]$_DFFE_PN0P_ is a tracker} {chain 1: u_bank3/u_zone2/cand_bin\[23\]$_DFFE_PN0P_ is a tracker} ...
+
+No routed run has the new chains yet.
