@@ -196,6 +196,16 @@ The SRAM clock sizing swaps masters in the database, which leaves their nets wit
 
 Round 2 gains on setup but leaves the same long nets over their slew and capacitance limits, since repair_design on sign-off's parasitics does not see them as violations after its margins. It was not taken through a whole sign-off run in this session, so release 1.0 keeps round 1, and ``flow/eco.tcl`` stays as round 1 ran it. A second round needs the estimate before the extracted parasitics are read again, as described above.
 
+Release run
+-----------
+
+``signoff run signoff/narwhal_hst.toml --release -j 8`` on the same layout, with the renewed open list and the committed views::
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  drc          3 of 3 items passed, 1608 s
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL narwhal_hst (not signed off): 28 passed; failed: slack, clocks, electrical; not applicable: frozen, levels, faults
+
 After the run
 -------------
 

@@ -6,9 +6,9 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layout is run r06 after ECO round 1 (variant `eco`): the base flow from commit 0d8030f, the ECO script of commit 51240ea and its antenna step of commit 2d48bb1. The RTL is frozen at commit 1503f83, with one later change to the readout (see the specification, section RTL freeze).
+Release 1.0 is tagged `v1.0` (commit 4c8ab57). Its layout is run r06 after ECO round 1 (variant `eco`): the base flow from commit 0d8030f, the ECO script of commit 51240ea and its antenna step of commit 2d48bb1. The RTL is frozen at commit 1503f83, with one later change to the readout (see the specification, section RTL freeze).
 
-**Release 1.0 is not signed off.** Its sign-off run ends in SIGNOFF FAIL: setup at the slow corner misses by 1.683 ns on 45 endpoints, 13 stream outputs miss hold by 8 ps at the fast corner, 39 pins exceed the slew limit and 31 the capacitance limit at the slow corner, and four tracker registers on scan ports sit 0.93 ns from the mean clock arrival. The project's own clock check fails insertion, skew and the tracker offsets for the same reason: the tracker clocks of banks 2 and 3 land 0.9 to 1.2 ns late on the routed tree. `signoff/pending` lists every open item with its figure and cause. Every other check passes, DRC (862 rules) and LVS among them. The run's verdict line reads `SIGNOFF FAIL narwhal_hst (not signed off): 26 passed; failed: slack, clocks; open: electrical`; slack and clocks counted as failed only because rows of the open list from earlier runs no longer matched a miss, and the list was renewed for this layout during the run. A run with `--release` on the same layout was started for the release verdict and had not finished when this commit was made; with items open it cannot pass. CI (`.ci/run`, which calls `make ci`) passed all eight steps in a fresh clone at commit e8f0bb9 with an empty HOME, in 15 minutes, and again at commit 41539ed, after the release, with the chain ends kept off trackers.
+**Release 1.0 is not signed off.** Its sign-off run ends in SIGNOFF FAIL: setup at the slow corner misses by 1.683 ns on 45 endpoints, 13 stream outputs miss hold by 8 ps at the fast corner, 39 pins exceed the slew limit and 31 the capacitance limit at the slow corner, and four tracker registers on scan ports sit 0.93 ns from the mean clock arrival. The project's own clock check fails insertion, skew and the tracker offsets for the same reason: the tracker clocks of banks 2 and 3 land 0.9 to 1.2 ns late on the routed tree. `signoff/pending` lists every open item with its figure and cause. Every other check passes, DRC (862 rules) and LVS among them. The run's verdict line reads `SIGNOFF FAIL narwhal_hst (not signed off): 26 passed; failed: slack, clocks; open: electrical`; slack and clocks counted as failed only because rows of the open list from earlier runs no longer matched a miss, and the list was renewed for this layout during the run. The release run, `signoff run signoff/narwhal_hst.toml --release` on the same layout, ends in `SIGNOFF FAIL narwhal_hst (not signed off): 28 passed; failed: slack, clocks, electrical`: the three open items fail, and every other check passes, the rebuilt views and the record among them. CI (`.ci/run`, which calls `make ci`) passed all eight steps in a fresh clone at commit e8f0bb9 with an empty HOME, in 15 minutes, and again at commit 41539ed, after the release, with the chain ends kept off trackers.
 
 ## Targets and results
 
