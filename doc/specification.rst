@@ -159,12 +159,13 @@ The ``clk_core`` tree follows the floorplan, because no routing layer crosses an
 
 - A trunk of a root buffer and three branch buffers runs down the centre of the spine.
 - The eight bank clock gates sit in the spine beside their bank channels, so the trunk reaches them without leaving the spine, and each gated tree enters its channel from the open side.
-- The free-running registers are split into seven regions (the four bank channels, the spine, the west strip and the east strip). Each region has a tap buffer fed from the trunk, and the tree under each tap and each gate stays inside its region.
-- Delay cells ahead of the earlier taps and gates bring the mean of every regional tree to that of the latest, before the skew schedule is applied.
+- The free-running registers are split into regions: the four bank channels, the spine's north and south halves, the west strip and the east strip. Each region has a tap buffer fed from the trunk, and the tree under each tap and each gate stays inside its region. The spine's and the strips' taps sit at their registers' centroid, the channels' taps in the spine beside the channel.
+- Delay cells ahead of the earlier taps and pipeline gates bring the mean of every regional tree to one target, before the skew schedule is applied. The target is the latest regional tree or, where later, the point at which the SRAM branch and the tracker trees reach their offsets by added delay alone.
+- A tree buffer that drives more than eight pins gets a twin of its own cell on the same input net, and the two share its loads.
 
 The skew schedule is a committed table (pin, clock, offset, reason) with two groups:
 
-- The 16 SRAM clock pins run 0.35 ns before the ``clk_core`` register mean. They are fed from a branch off the trunk, and the read path gains 0.35 ns. Because the offset is made of tree buffers it shrinks to about 0.18 ns at the fast corner.
+- The 16 SRAM clock pins run 0.35 ns before the ``clk_core`` register mean. They are fed from a branch of their own off the clock port: a root buffer in the spine, one buffer per bank in the spine beside its channel, and a leaf buffer at each macro. The read path gains 0.35 ns. Because the offset is made of tree buffers it shrinks to about 0.18 ns at the fast corner.
 - The zone tracker registers run 0.15 ns after the mean, through delay cells on the tracker gates' output nets. The C5 insert gains 0.15 ns from the tracker-to-window path, which has slack.
 
 With every pin within 0.10 ns of its target (the requirement is 0.15 ns) the worst spread per domain is 0.15 + 0.10 + 0.35 + 0.10 = 0.70 ns, against 0.8 ns allowed. Port registers carry no offset and stay within 0.3 ns of each other. A late group opens hold paths from early neighbours, in scan chains too, so chains are ordered not to step from an early group into a late one.
@@ -195,7 +196,7 @@ The outline is 2328.48 x 1663.20 um (3.873 mm2), a 1.4:1 rectangle wider than ta
    * - east strip
      - readout; ``dsp_`` pins on the east edge
 
-Each bank channel holds the bank's update pipelines and its four zone trackers, facing the pins of both of its SRAMs. The read capture flops sit in the first rows below the DOUT pins. SRAMs block Metal1 to Metal4, so no pin lies beside a macro strip, and signals cross a macro only on Metal5. Macro halos are at least 20 um on the pin side.
+Each bank channel holds the bank's update pipelines and its four zone trackers, facing the pins of both of its SRAMs. Readout cells that global placement puts in a channel are moved to the east strip (east column) or the spine's west edge (west column) before the first repair, because a readout net from one channel of a column to the other must route round the fine SRAMs. The read capture flops sit in the first rows below the DOUT pins. SRAMs block Metal1 to Metal4, so no pin lies beside a macro strip, and signals cross a macro only on Metal5. Macro halos are at least 20 um on the pin side.
 
 The grid has Metal1 followpins, Metal5 straps across the SRAMs to reach their Metal4 supply pins (VDD, VDDARRAY joined to VDD, VSS), and TopMetal1 straps over the whole core as the block's supply pins, with no ring. The IR analysis feeds the grid where the chip's TopMetal2 straps cross TopMetal1, at the pitch given in the integration notes. Static drop is at most 3% per rail.
 

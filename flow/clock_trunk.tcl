@@ -1,17 +1,16 @@
 # CLOCK TRUNK
-# clk_core's free-running registers are split by region: each bank channel, the spine, and the west and
-# east strips. Each region's registers hang on a tap buffer, and the tree builder then builds one tree
-# per tap and per clock gate, so that no tree net spans two regions. Left to cluster the whole die, the
-# tree builder ran nets from one channel of a column to the other across the fine SRAMs, where no layer
-# runs north-south (Metal5, the only one over them, runs east-west), and its branch buffers, pushed off
-# the SRAMs, lined up along the spine's edges: the west column's leaves came 0.55 ns late (r07). A
-# trunk of three buffers in the spine feeds the taps and the bank clock gates.
+# clk_core's free-running registers are split by region: each bank channel, the spine's north and south
+# halves, and the west and east strips. Each region's registers hang on a tap buffer, and the tree
+# builder then builds one tree per tap and per clock gate, so that no tree net spans two regions. Left
+# to cluster the whole die, the tree builder ran nets from one channel of a column to the other across
+# the fine SRAMs, where no layer runs north-south (Metal5, the only one over them, runs east-west), and
+# its branch buffers, pushed off the SRAMs, lined up along the spine's edges: the west column's leaves
+# came 0.55 ns late (r07). A trunk of three buffers in the spine feeds the taps and the bank clock gates.
 source [file join [file dirname [info script]] channels.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set channels [bank_channels]
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set clock_net [[$block findBTerm clk_core] getNet]
 
 # Column edges and the spine between them
@@ -36,7 +35,8 @@ proc region_of {channels inst west_left east_right} {
   }
   if {$x < $west_left} { return west_strip }
   if {$x > $east_right} { return east_strip }
-  return spine
+  set middle [expr {([[[ord::get_db_block] getDieArea] yMin] + [[[ord::get_db_block] getDieArea] yMax]) / 2}]
+  return [expr {$y > $middle ? "spine_north" : "spine_south"}]
 }
 
 set sinks {}
@@ -47,13 +47,23 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # TAPS
-# A channel's tap sits in the spine beside the channel, just above the bank's clock gates; the spine's
-# and the strips' taps sit at the die's mid-height. Taps count as netlist cells, since the tree
-# builder skips a net whose driver a repair inserted (CTS-0105).
-set tap_places [dict create \
-  spine [list $spine_centre $middle_y] \
-  west_strip [list [expr {([$core xMin] + $west_left) / 2}] $middle_y] \
-  east_strip [list [expr {($east_right + [$core xMax]) / 2}] $middle_y]]
+# A channel's tap sits in the spine beside the channel, just above the bank's clock gates. The spine is
+# split at the die's mid-height, and its two halves and the strips get their taps at their registers'
+# centroid. One spine tap at mid-height was legalized 216 um north and fed leaves 490 um down the
+# crowded spine, 0.32 ns later than estimated (r07). Taps count as netlist cells, since the tree builder
+# skips a net whose driver a repair inserted (CTS-0105).
+set tap_places {}
+dict for {region pins} $sinks {
+  if {[dict exists $channels $region]} continue
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] u v
+    set x [expr {$x + double($u) / [llength $pins]}]
+    set y [expr {$y + double($v) / [llength $pins]}]
+  }
+  dict set tap_places $region [list $x $y]
+}
 dict for {bank channel} $channels {
   dict set tap_places $bank [list [dict get $channel spine_x] \
     [expr {([dict get $channel bottom] + [dict get $channel top]) / 2 + 15 * $dbu}]]

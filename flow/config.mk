@@ -58,8 +58,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# The bank clock gates move to the spine before the first repair, and long nets get repeaters after it.
-export PRE_RESIZE_TCL = $(FLOW_DIR)/clock_gates.tcl
+# The bank clock gates move to the spine and the readout leaves the column channels before the first
+# repair, and long nets get repeaters after it.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/long_wires.tcl
 
 # CLOCK TREE

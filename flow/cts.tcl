@@ -23,6 +23,49 @@ set trim_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 s
 # Leaves of a scheduled group that are early by more than this get their own delay.
 set ::leaf_tolerance 0.04
 
+# TREE FANOUT
+# The tree builder left two of its buffers driving 16 pins each (r07), against the Liberty fanout limit
+# of 8 that sign-off checks. Such a buffer gets twins of its own cell on the same input net, placed on
+# it, and its loads are shared out in order along their longer spread.
+set max_fanout 8
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] <= $max_fanout} continue
+  set buffer [$driver getInst]
+  set input [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+  set places [lmap iterm $loads { concat $iterm [[$iterm getInst] getLocation] }]
+  set xs [lmap place $places { lindex $place 1 }]
+  set ys [lmap place $places { lindex $place 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set places [lsort -integer -index $axis $places]
+  set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set name [$buffer getName]_twin$group
+    set twin [odb::dbInst_create $block [$buffer getMaster] $name]
+    lassign [$buffer getLocation] x y
+    $twin setLocation $x $y
+    $twin setOrient [$buffer getOrient]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType CLOCK
+    foreach iterm [$twin getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect [$input getNet] }
+      if {[$iterm isOutputSignal]} { $iterm connect $twin_net }
+    }
+    foreach place [lrange $places [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      set iterm [lindex $place 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+  }
+  utl::report "Clock buffer [$buffer getName] with [llength $loads] loads split into $groups"
+}
+
 # SCHEDULE
 set schedule_file [file join [file dirname [info script]] skew_schedule.csv]
 if {[info exists ::env(NARWHAL_SKEW_SCHEDULE)]} { set schedule_file $::env(NARWHAL_SKEW_SCHEDULE) }
@@ -156,7 +199,10 @@ proc raise_leaves {leaves floor cells} {
 
 # SRAM BRANCH
 # The SRAM clock pins go back on the net that fed them before the tree, the clock port's net, through
-# a leaf buffer at each macro, a buffer for each macro column and one branch root.
+# a leaf buffer at each macro, a buffer for each bank in the spine beside its channel, and one branch
+# root. A buffer per column sat in one channel and reached the other channel's two leaves round the
+# fine SRAMs, so that the routed leaves spread over 0.27 ns (r07).
+source [file join [file dirname [info script]] channels.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macros {}
@@ -172,15 +218,8 @@ set sram_pins [concat {*}[dict values $macros]]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set centres [dict map {macro pins} $macros {
-  set box [$macro getBBox]
-  expr {([$box xMin] + [$box xMax]) / 2}
-}]
-set middle [expr {([tcl::mathfunc::min {*}[dict values $centres]] + [tcl::mathfunc::max {*}[dict values $centres]]) / 2}]
-
-# Each leaf buffer goes just outside the macro edge that carries its clock pins, and each column buffer
-# next to the leaf nearest the column's middle, so that legalizing moves them little.
-set columns {}
+# Each leaf buffer goes just outside the macro edge that carries its clock pins.
+set banks {}
 dict for {macro pins} $macros {
   set box [$macro getBBox]
   set x 0.0
@@ -197,21 +236,22 @@ dict for {macro pins} $macros {
   }
   set leaf [insert_buffer -buffer_cell $branch_buffer -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name sram_clock_leaf -net_name sram_clock_leaf]
-  dict lappend columns [expr {[dict get $centres $macro] < $middle ? "west" : "east"}] $leaf
+  regexp {^(u_bank[0-9]+)/} [$macro getName] -> bank
+  dict lappend banks $bank $leaf
 }
 
-set column_buffers {}
-dict for {side leaves} $columns {
-  lassign [location_of $leaves] x y
-  set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves {
-    lassign [location_of $leaf] u v
-    list [expr {hypot($u - $x, $v - $y)}] $leaf
-  }]] 0 1]
-  lappend column_buffers [insert_buffer -buffer_cell $branch_buffer -load_pins [lmap leaf $leaves {input_pin $leaf}] \
-    -location [location_of $nearest] -buffer_name sram_clock_$side -net_name sram_clock_$side]
+# Each bank buffer sits in the spine just below the bank's clock gates.
+set channels [bank_channels]
+set bank_buffers {}
+dict for {bank leaves} $banks {
+  set channel [dict get $channels $bank]
+  set x [expr {double([dict get $channel spine_x]) / $dbu}]
+  set y [expr {double([dict get $channel bottom] + [dict get $channel top]) / 2 / $dbu - 15}]
+  lappend bank_buffers [insert_buffer -buffer_cell $branch_buffer -load_pins [lmap leaf $leaves {input_pin $leaf}] \
+    -location [list $x $y] -buffer_name sram_clock_$bank -net_name sram_clock_$bank]
 }
-set branch_root [insert_buffer -buffer_cell $branch_buffer -load_pins [lmap buffer $column_buffers {input_pin $buffer}] \
-  -location [location_of $column_buffers] -buffer_name sram_clock_root -net_name sram_clock_root]
+set branch_root [insert_buffer -buffer_cell $branch_buffer -load_pins [lmap buffer $bank_buffers {input_pin $buffer}] \
+  -location [location_of $bank_buffers] -buffer_name sram_clock_root -net_name sram_clock_root]
 
 detailed_placement
 estimate_parasitics -placement
@@ -228,19 +268,29 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # REGIONS
-# The trees under the taps and the bank clock gates end at different depths. Delay cells ahead of the
-# earlier ones bring every tree's mean to the latest. A tracker tree counts here without its offset,
-# which is added below.
+# The trees under the taps and the pipeline clock gates end at different depths. Delay cells ahead of
+# the earlier ones bring every tree's mean to one target. Delay is only ever added, so the target also
+# leaves room for the scheduled groups: the SRAM branch, with three buffers from the port, came 0.085 ns
+# short of its offset when the target was the latest tree alone (r08 trial). The tracker trees are left
+# to the tracker step below.
+set room 0.03
 set region_roots {}
 foreach tap $::clock_taps {
   set cell [get_cells $tap]
   dict set region_roots $tap [list [input_pin $cell] [clock_sinks [[[sta::sta_to_db_inst $cell] getFirstOutput] getNet]]]
 }
-foreach gate [get_cells -hierarchical */u_*_gate/u_cell] {
+foreach gate [get_cells -hierarchical */u_pipe_gate/u_cell] {
   dict set region_roots [get_full_name $gate] [list [get_pins [get_full_name $gate]/CLK] \
     [clock_sinks [[[sta::sta_to_db_inst $gate] getFirstOutput] getNet]]]
 }
 set region_target [tcl::mathfunc::max {*}[lmap {root entry} $region_roots { late_mean [lindex $entry 1] }]]
+set sram_latest [tcl::mathfunc::max {*}[lmap {macro pins} $macros { late_mean $pins }]]
+set region_target [tcl::mathfunc::max $region_target [expr {$sram_latest - [scheduled_offset $sram_pins] + $room}]]
+foreach gate [get_cells -hierarchical */u_track_gate/u_cell] {
+  set pins [clock_sinks [[[sta::sta_to_db_inst $gate] getFirstOutput] getNet]]
+  set region_target [tcl::mathfunc::max $region_target [expr {[late_mean $pins] - [scheduled_offset $pins] + $room}]]
+}
+puts [format "Region target %.3f ns" $region_target]
 dict for {root entry} $region_roots {
   lassign $entry load pins
   delay_to $region_target [list late_mean $pins] $trim_cells -load_pins $load -location [location_of [get_cells $root]] \
