@@ -42,11 +42,12 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_signature $net]
 }
 
-# SRAM CLOCK OFFSET
-# The tree step places the SRAM clock pins by estimated wires, in steps of a whole trim cell. Here the
-# branch is set by the routed parasitics: the delay cells ahead of the branch root are sized to put the
-# pins' mean on the scheduled offset, then each macro's leaf buffer and trim cell are sized to bring
-# its pins to the same point.
+# CLOCK SCHEDULE ON THE ROUTED TREE
+# The tree step sets its delays by estimated wires, in steps of a whole trim cell, and the routed tree
+# drifts from them by up to 0.2 ns (r07, r08). Here three kinds of group are set again by the routed
+# parasitics, each by the masters of delay cells that the tree step placed: the regions that hold port
+# registers (the cells ahead of each tap), the SRAM branch (ahead of its root, then each macro's leaf
+# buffer) and the tracker trees (between each tracker gate and its tree).
 set schedule_file [file join [file dirname [info script]] skew_schedule.csv]
 set scheduled {}
 set stream [open $schedule_file]
@@ -56,6 +57,7 @@ foreach line [split [read $stream] \n] {
   dict set scheduled $pin $offset
 }
 close $stream
+source [file join [file dirname [info script]] clock_sinks.tcl]
 
 set base_pins {}
 set sram_pins {}
@@ -74,82 +76,179 @@ proc mean_arrival {pins} {
   foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
   return [expr {$total / [llength $pins]}]
 }
-set sram_target [dict get $scheduled [get_full_name [lindex $sram_pins 0]]]
-proc offset_error {pins} {
-  return [expr {[mean_arrival $pins] - [mean_arrival $::base_pins] - $::sram_target}]
+proc group_error {pins} {
+  set offset 0.0
+  if {[dict exists $::scheduled [get_full_name [lindex $pins 0]]]} {
+    set offset [dict get $::scheduled [get_full_name [lindex $pins 0]]]
+  }
+  return [expr {[mean_arrival $pins] - [base_mean] - $offset}]
+}
+proc base_mean {} {
+  if {[info exists ::fixed_base]} { return $::fixed_base }
+  return [mean_arrival $::base_pins]
 }
 proc worst_slew {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
 }
-
-# Sizes are chosen with placement estimates, since swapping a master drops the extracted parasitics
-# of its nets. Each leaf aims at the estimated offset that leaves no error with the routed wires, and
-# all leaves are tried at each size together, so that a handful of timing updates serve the choice.
-# The extracted parasitics are read again afterwards, which swapped masters keep, since their pin
-# names stay.
-proc swap_master {cell master} {
-  [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $master]
+proc input_iterm {inst} {
+  return [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
 }
-proc leaf_errors {leaves} {
-  estimate_parasitics -placement
-  return [dict map {sram pins} $leaves { offset_error $pins }]
+
+# Delay cells that a name pattern marks, walking from a net towards the loads or from a cell towards
+# the clock port
+proc chain_after {net pattern} {
+  set cells {}
+  while 1 {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} { return $cells }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match $pattern [$inst getName]]} { return $cells }
+    lappend cells [get_cells [$inst getName]]
+    set net [[$inst getFirstOutput] getNet]
+  }
+}
+proc chain_before {inst pattern} {
+  set cells {}
+  while 1 {
+    set driver [[[input_iterm $inst] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]]} { return $cells }
+    set inst [$driver getInst]
+    lappend cells [get_cells [$inst getName]]
+  }
+}
+
+# The tap whose tree a register hangs on, or nothing for the gated trees
+proc tap_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set level 0} {$level < 40} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[regexp {(^|/)clock_tap_} [$inst getName]]} { return $inst }
+    set input [input_iterm $inst]
+    if {$input eq "" || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Port registers, as sign-off and the clock check count them
+set port_pins {}
+set inputs [get_ports -quiet {seq_* dsp_* scan_in*} -filter "direction == input"]
+foreach pin [get_fanout -flat -endpoints_only -from $inputs] {
+  if {[$pin is_top_level_port]} continue
+  foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"] { dict set port_pins [get_full_name $clock_pin] $clock_pin }
+}
+foreach pin [get_fanin -flat -startpoints_only -to [get_ports -quiet {dsp_* scan_out*} -filter "direction == output"]] {
+  if {[get_property $pin is_register_clock]} { dict set port_pins [get_full_name $pin] $pin }
+}
+
+# GROUPS
+set groups {}
+set regions {}
+foreach pin [dict values $port_pins] {
+  if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk_core"} continue
+  set tap [tap_of $pin]
+  if {$tap ne ""} { dict lappend regions [$tap getName] $pin }
+}
+dict for {tap pins} $regions {
+  set chain [chain_before [[ord::get_db_block] findInst $tap] *region_delay*]
+  if {[llength $chain]} { dict set groups region:$tap [dict create pins $pins chain $chain] }
+}
+set branch_root [[ord::get_db_block] findInst [get_full_name [get_cells sram_clock_root*]]]
+dict set groups sram: [dict create pins $sram_pins chain [chain_before $branch_root *sram_clock_delay*]]
+foreach gate [get_cells -hierarchical */u_track_gate/u_cell] {
+  set gate_net [[[sta::sta_to_db_inst $gate] getFirstOutput] getNet]
+  dict set groups tracker:[get_full_name $gate] [dict create pins [clock_sinks $gate_net] \
+    chain [chain_after $gate_net track_clock_delay*]]
 }
 set leaves {}
 foreach pin $sram_pins {
   dict lappend leaves [file dirname [file dirname [get_full_name $pin]]] $pin
 }
-proc leaf_mean {errors} {
-  return [expr {[tcl::mathop::+ {*}[dict values $errors]] / [dict size $errors]}]
+dict for {sram pins} $leaves {
+  dict set groups leaf:$sram [dict create pins $pins chain {}]
 }
 set leaf_buffers [dict map {sram pins} $leaves { get_cells $sram/sram_clock_leaf* }]
-set routed [dict map {sram pins} $leaves { offset_error $pins }]
-set estimated [leaf_errors $leaves]
-set wanted [dict map {sram error} $estimated { expr {$error - [dict get $routed $sram]} }]
 
-# The delay cells ahead of the branch root move every pin, so they are sized first, for the mean.
-set families {
-  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Sizes are chosen with placement estimates, since swapping a master drops the extracted parasitics
+# of its nets. Each group aims at the estimated error that leaves none with the routed wires, and the
+# groups of one kind are tried at each master together, so that a handful of timing updates serve the
+# choice. The extracted parasitics are read again afterwards, which swapped masters keep, since their
+# pin names stay.
+proc swap_master {cell master} {
+  [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $master]
 }
-set wanted_mean [expr {[leaf_mean $estimated] - [leaf_mean $routed]}]
-foreach cell [get_cells sram_clock_delay*] {
-  set current [get_property $cell ref_name]
-  set best [list $current [expr {abs([leaf_mean $estimated] - $wanted_mean)}]]
-  foreach master [lsearch -inline $families "*$current*"] {
-    if {$master eq $current} continue
-    swap_master $cell $master
-    set error [expr {abs([leaf_mean [leaf_errors $leaves]] - $wanted_mean)}]
-    if {$error < [lindex $best 1]} { set best [list $master $error] }
+proc group_errors {groups} {
+  estimate_parasitics -placement
+  return [dict map {name group} $groups { group_error [dict get $group pins] }]
+}
+set routed [dict map {name group} $groups { group_error [dict get $group pins] }]
+set start [group_errors $groups]
+set aims [dict map {name error} $start { expr {$error - [dict get $routed $name]} }]
+
+# Each place in the chains in turn, all groups of a kind together
+set delay_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 \
+  sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc size_chains {groups aims masters} {
+  set depth [tcl::mathfunc::max 0 {*}[lmap {name group} $groups { llength [dict get $group chain] }]]
+  for {set place 0} {$place < $depth} {incr place} {
+    set trials {}
+    foreach master $masters {
+      dict for {name group} $groups {
+        set cell [lindex [dict get $group chain] $place]
+        if {$cell ne ""} { swap_master $cell $master }
+      }
+      dict for {name error} [group_errors $groups] { dict lappend trials $name [list $master $error] }
+    }
+    dict for {name group} $groups {
+      set cell [lindex [dict get $group chain] $place]
+      if {$cell eq ""} continue
+      set best [lindex [lsort -real -index 1 [lmap trial [dict get $trials $name] {
+        list [lindex $trial 0] [expr {abs([lindex $trial 1] - [dict get $aims $name])}]
+      }]] 0 0]
+      swap_master $cell $best
+    }
   }
-  swap_master $cell [lindex $best 0]
+}
+# The regions are part of the base, and all of them change at each trial, so while they are sized the
+# base mean stays at its value before sizing. Aligned to that value, the port registers keep their
+# spread whatever the base mean does afterwards.
+set fixed_base [mean_arrival $base_pins]
+size_chains [dict filter $groups key region:*] $aims $delay_masters
+unset fixed_base
+foreach kind {sram tracker} {
+  size_chains [dict filter $groups key $kind:*] $aims $delay_masters
 }
 
-# Then each leaf buffer, for its own macro
-set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+# Each SRAM leaf buffer, for its own macro, within the clock pin slew limit
+set leaf_groups [dict filter $groups key leaf:*]
 set original [dict map {sram buffer} $leaf_buffers { get_property $buffer ref_name }]
 set trials {}
-foreach size $sizes {
+foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
   dict for {sram buffer} $leaf_buffers { swap_master $buffer $size }
-  set errors [leaf_errors $leaves]
+  set errors [group_errors $leaf_groups]
   dict for {sram pins} $leaves {
-    if {[worst_slew $pins] <= 0.15} { dict lappend trials $sram [list $size [dict get $errors $sram]] }
+    if {[worst_slew $pins] <= 0.15} { dict lappend trials $sram [list $size [dict get $errors leaf:$sram]] }
   }
 }
 dict for {sram buffer} $leaf_buffers {
   set best [list [dict get $original $sram] 1e9]
   foreach trial [dict get $trials $sram] {
     lassign $trial size error
-    if {abs($error - [dict get $wanted $sram]) < [lindex $best 1]} {
-      set best [list $size [expr {abs($error - [dict get $wanted $sram])}]]
+    if {abs($error - [dict get $aims leaf:$sram]) < [lindex $best 1]} {
+      set best [list $size [expr {abs($error - [dict get $aims leaf:$sram])}]]
     }
   }
   swap_master $buffer [lindex $best 0]
 }
-set estimated_after [leaf_errors $leaves]
-dict for {sram pins} $leaves {
-  puts [format "ECO %s clock pins: offset error %+.3f ns routed, %+.3f ns expected after sizing %s to %s" $sram \
-    [dict get $routed $sram] [expr {[dict get $routed $sram] + [dict get $estimated_after $sram] - [dict get $estimated $sram]}] \
-    [get_full_name [dict get $leaf_buffers $sram]] [get_property [dict get $leaf_buffers $sram] ref_name]]
+
+set finish [group_errors $groups]
+dict for {name group} $groups {
+  puts [format "ECO clock group %s, %d pins: error %+.3f ns routed, %+.3f ns expected, delay cells %s" $name \
+    [llength [dict get $group pins]] [dict get $routed $name] \
+    [expr {[dict get $routed $name] + [dict get $finish $name] - [dict get $start $name]}] \
+    [join [lmap cell [dict get $group chain] { get_property $cell ref_name }] {, }]]
 }
 
 # REPAIR
