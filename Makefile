@@ -74,13 +74,15 @@ $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/6_final.gds: $(FLOW_BUILD)/res
 	mkdir -p $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)
 	cp $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/5_route.odb $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/5_3_base.odb
 	cp $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/5_route.sdc $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/5_3_base.sdc
-	$(ORFS_VARIANT)$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SPEF="$(call ECO_SPEF,$(2))"
+	$(ORFS_VARIANT)$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SPEF="$(call ECO_SPEF,$(2))" $(3)
 	$(ORFS_VARIANT)$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_antennas.tcl RUN_LOG_NAME_STEM=5_eco_antennas
 	$(ORFS_VARIANT)$(2) do-finish do-gds
 endef
-# A second round starts from the first round's layout and sign-off's parasitics of it.
-$(eval $(call eco_round,base,eco))
-$(eval $(call eco_round,eco,eco2))
+# A second round starts from the first round's layout and sign-off's parasitics of it. New nets are
+# timed with 1.4 times the estimated wire capacitance, the median that sign-off's slow extraction of r08
+# gave long nets against the estimates (see flow/eco.tcl).
+$(eval $(call eco_round,base,eco,ECO_WIRE_SCALE=1.4))
+$(eval $(call eco_round,eco,eco2,ECO_WIRE_SCALE=1.4))
 
 # HAND-OFF VIEWS
 # Views come from the variant that sign-off judges. Each timing view is written in a session of its

@@ -2,6 +2,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_base.odb 5_3_base.sdc
 source $::env(FASTROUTE_TCL)
 
+# WIRE ESTIMATES
+# Nets that the ECO adds or changes are timed on placement estimates until they are routed. Against
+# sign-off's slow extraction of r08, those estimates read nets short by 1.21 times at 20 to 50 fF, 1.54
+# times at 50 to 100 fF and 2.04 times at 100 to 200 fF (sums over the nets). ECO_WIRE_SCALE, where
+# set, scales the estimated signal wire capacitance by that factor.
+if {[info exists ::env(ECO_WIRE_SCALE)]} {
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $stream] -> resistance capacitance
+  close $stream
+  set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $::env(ECO_WIRE_SCALE)}]
+  puts "ECO wire estimates: signal capacitance scaled by $::env(ECO_WIRE_SCALE)"
+}
+
 # PARASITICS AND CONSTRAINTS
 # Every net takes the parasitics that sign-off extracted from the same layout at each corner. The
 # constraints are read after them, because the port budgets take as reference the register clock pin
@@ -124,7 +137,8 @@ proc tap_of {pin} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    if {[regexp {(^|/)clock_tap_} [$inst getName]]} { return $inst }
+    # The tree builder's buffers carry the tap's net name after their own prefix.
+    if {[regexp {(^|/)clock_tap_} [$inst getName]] && ![string match clkbuf_* [$inst getName]]} { return $inst }
     set input [input_iterm $inst]
     if {$input eq "" || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { return "" }
     set net [$input getNet]
