@@ -127,3 +127,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 77,285
      - 1,183,680
      - ``r07_clock_trunk.rst``
+   * - r08
+     - 1f99d2c
+     - GDS (base variant), readout out of the column channels, split spine tree, sign-off timing checks
+     - -2.910 (sign-off)
+     - -245.3 (sign-off)
+     - +0.060 (sign-off); recovery -0.072 (slow)
+     - 0
+     - 0 (router)
+     - 78,059
+     - 1,200,444
+     - ``r08_readout_strip.rst``

@@ -6,9 +6,11 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 ## State
 
-The layout that sign-off judges is run r07 after ECO round 1 (variant `eco`), built from commit 70adeb2 with the ECO script of commit 4a87404; its views were rebuilt at commit abd31e2. The RTL is frozen at commit 1503f83, with one later change to the readout (see the specification, section RTL freeze).
+The layout that sign-off last judged in a whole run is r07 after ECO round 1, built from commit 70adeb2 with the ECO script of commit 4a87404; the committed views come from it (commit abd31e2), and the picture above shows it. The RTL is frozen at commit 1503f83, with one later change to the readout (see the specification, section RTL freeze).
 
-**The block is not signed off.** The whole sign-off run on this layout (`signoff run signoff/narwhal_hst.toml -j 8 --record`) ends in `SIGNOFF OPEN narwhal_hst (not signed off): 27 passed; open: slack, clocks, electrical`, with setup at the slow corner missing by 1.307 ns on 16 readout endpoints, 37 slew and 9 capacitance pins over at the slow corner on long readout nets, two clock-tree buffers of the west strip driving 16 pins, and one readout scan port register 0.838 ns from the mean clock arrival. Hold, removal and output hold are met in both modes at every corner, and every other check passes, DRC (862 rules) and LVS among them. Open means that each miss stands in `signoff/pending`; only SIGNOFF PASS signs the block off. The project's own clock check fails insertion, skew, the port-register spread and the SRAM offset, from the spine's clock tree. `signoff/pending` lists every open item with its figure and cause, and `runs/r07_clock_trunk.rst` gives the diagnosis. CI (`.ci/run`, which calls `make ci`) passed all eight steps in a fresh clone with an empty HOME, in about 15 minutes, at commit 004b998 and again at commit 2672760.
+**The block is not signed off.** The whole sign-off run on r07 after ECO round 1 (`signoff run signoff/narwhal_hst.toml -j 8 --record`) ended in `SIGNOFF OPEN narwhal_hst (not signed off): 27 passed; open: slack, clocks, electrical`, with setup at the slow corner missing by 1.307 ns on 16 readout endpoints, 37 slew and 9 capacitance pins over at the slow corner on long readout nets, two clock-tree buffers of the west strip driving 16 pins, and one readout scan port register 0.838 ns from the mean clock arrival. Hold, removal and output hold were met in both modes at every corner, and every other check passed, DRC (862 rules) and LVS among them. Only SIGNOFF PASS signs the block off.
+
+The flow has changed since (commits 1f99d2c, f91ec01 and 0ecd4c1), so `make base`, `make eco` and `make signoff` at this commit build run r08, not the r07 layout. r08 moves the readout's cells out of the column channels, splits the spine's clock tree, gives the SRAM branch a buffer per bank and has the ECO set the scheduled clock groups on sign-off's parasitics (`runs/r08_readout_strip.rst`). On r08's base, before its ECO round, sign-off's timing checks (`--only parasitics,slack,electrical,clocks`) pass the port skew at every corner and find no pin over the fanout limit, but setup misses by 2.910 ns on 446 endpoints (readout beat path), recovery by 0.072 ns on 3 readout endpoints, and 53 slew and 17 capacitance pins are over at the slow corner. The clock check on the same parasitics passes insertion (2.409 ns), skew (0.727 ns), the port registers (0.297 ns) and the SRAM offset (-0.353 ns, worst 40 ps off), and fails only the tracker offset (+0.228 ns, worst 187 ps off). ECO round 1 on r08 was still routing at this commit and has not been judged; `signoff/pending` still gives the figures of r07 after ECO round 1. CI (`.ci/run`, which calls `make ci`) passed all eight steps in a fresh clone with an empty HOME, in about 15 minutes, at commit 004b998 and again at commit 2672760; it was not run on the commits of r08.
 
 ## Release 1.0
 
@@ -64,8 +66,8 @@ The project needs the `signoff` command of this machine (the project's sign-off)
 | `make ci` | the test command: model self-test, case check, sign-off of lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed database, the floorplan check and its bad inputs, and the four-state check |
 | `make place` | synthesis, floorplan and placement under `build/flow` |
 | `make base` | the whole flow to GDS (variant `base`) |
-| `make eco` | the ECO stage: sign-off's parasitics of the base, repair and reroute with `flow/eco.tcl`, antenna rounds with `flow/eco_antennas.tcl`, fill and GDS (variant `eco`) |
-| `make eco2` | a second ECO round on the layout of the first (variant `eco2`); not run on r07 |
+| `make eco` | the ECO stage: sign-off's parasitics of the base, the scheduled clock groups set on them, repair and reroute with `flow/eco.tcl`, antenna rounds with `flow/eco_antennas.tcl`, fill and GDS (variant `eco`) |
+| `make eco2` | a second ECO round on the layout of the first (variant `eco2`); not run on r07 or r08 |
 | `make views` | the hand-off views of the variant `eco` into `build/views` (see below) |
 | `make views-refresh` | copies the rebuilt LEF and Liberty files into `views/` |
 | `make views-check` | the LEF check and the Liberty check, each on the built view and on its bad input |
