@@ -10,7 +10,7 @@ The layout that sign-off last judged in a whole run is r07 after ECO round 1, bu
 
 **The block is not signed off.** The whole sign-off run on r07 after ECO round 1 (`signoff run signoff/narwhal_hst.toml -j 8 --record`) ended in `SIGNOFF OPEN narwhal_hst (not signed off): 27 passed; open: slack, clocks, electrical`, with setup at the slow corner missing by 1.307 ns on 16 readout endpoints, 37 slew and 9 capacitance pins over at the slow corner on long readout nets, two clock-tree buffers of the west strip driving 16 pins, and one readout scan port register 0.838 ns from the mean clock arrival. Hold, removal and output hold were met in both modes at every corner, and every other check passed, DRC (862 rules) and LVS among them. Only SIGNOFF PASS signs the block off.
 
-The flow has changed since (commits 1f99d2c, f91ec01 and 0ecd4c1), so `make base`, `make eco` and `make signoff` at this commit build run r08, not the r07 layout. r08 moves the readout's cells out of the column channels, splits the spine's clock tree, gives the SRAM branch a buffer per bank and has the ECO set the scheduled clock groups on sign-off's parasitics (`runs/r08_readout_strip.rst`). On r08's base, before its ECO round, sign-off's timing checks (`--only parasitics,slack,electrical,clocks`) pass the port skew at every corner and find no pin over the fanout limit, but setup misses by 2.910 ns on 446 endpoints (readout beat path), recovery by 0.072 ns on 3 readout endpoints, and 53 slew and 17 capacitance pins are over at the slow corner. The clock check on the same parasitics passes insertion (2.409 ns), skew (0.727 ns), the port registers (0.297 ns) and the SRAM offset (-0.353 ns, worst 40 ps off), and fails only the tracker offset (+0.228 ns, worst 187 ps off). ECO round 1 on r08 was still routing at this commit and has not been judged; `signoff/pending` still gives the figures of r07 after ECO round 1. CI (`.ci/run`, which calls `make ci`) passed all eight steps in a fresh clone with an empty HOME, in about 15 minutes, at commit 004b998 and again at commit 2672760; it was not run on the commits of r08.
+The flow has changed since (commits 1f99d2c, f91ec01 and 0ecd4c1), so `make base`, `make eco` and `make signoff` at this commit build run r08, not the r07 layout. r08 moves the readout's cells out of the column channels, splits the spine's clock tree, gives the SRAM branch a buffer per bank and has the ECO set the scheduled clock groups on sign-off's parasitics (`runs/r08_readout_strip.rst`). On r08's base, before its ECO round, sign-off's timing checks (`--only parasitics,slack,electrical,clocks`) pass the port skew at every corner and find no pin over the fanout limit, but setup misses by 2.910 ns on 446 endpoints (readout beat path), recovery by 0.072 ns on 3 readout endpoints, and 53 slew and 17 capacitance pins are over at the slow corner. The clock check on the same parasitics passes insertion (2.409 ns), skew (0.727 ns), the port registers (0.297 ns) and the SRAM offset (-0.353 ns, worst 40 ps off), and fails only the tracker offset (+0.228 ns, worst 187 ps off). ECO round 1 on r08 was still routing at this commit and has not been judged; `signoff/pending` still gives the figures of r07 after ECO round 1. CI (`.ci/run`, which calls `make ci`) passed all eight steps in a fresh clone with an empty HOME and 6 threads, in about 16 minutes, at commit 0ecd4c1; the commits after it change documents and run records only.
 
 ## Release 1.0
 
