@@ -1,7 +1,7 @@
 r02: NCAND = 3 through placement
 ================================
 
-The first synthesis (r01) gave 70,858 cells at NCAND = 4, far above the planned 30,000. No legal NCAND brings the predicted placed count near 30,000, so we set NCAND to 3, the nearest. This run takes the full RTL at NCAND = 3 through synthesis, floorplan, scan replacement and placement at 120 MHz, built with ``make place`` at commit c1c9997 (8 threads).
+The first synthesis (r01) gave 70,858 cells at NCAND = 4, far above the planned 30,000. No legal NCAND brings the predicted placed count near 30,000, so NCAND was set to 3, the nearest. This run takes the full RTL at NCAND = 3 through synthesis, floorplan, scan replacement and placement at 120 MHz, built with ``make place`` at commit c1c9997 (8 threads).
 
 Synthesis and floorplan
 -----------------------

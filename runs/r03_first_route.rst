@@ -1,7 +1,7 @@
 r03: first full pass to GDS
 ===========================
 
-The first run through every stage: scan chains stitched after global placement, the tree step with the tool's own clock tree (our skew-schedule hook was not ready yet), global and detailed routing on Metal1 to Metal5, fill and GDS. It was built from commit 7bf29ba with 12 threads, restarting from the saved placement whenever a later stage's constraints changed.
+The first run through every stage: scan chains stitched after global placement, the tree step with the tool's own clock tree (the project's skew-schedule hook was not ready yet), global and detailed routing on Metal1 to Metal5, fill and GDS. It was built from commit 7bf29ba with 12 threads, restarting from the saved placement whenever a later stage's constraints changed.
 
 Two restarts
 ------------
@@ -71,7 +71,7 @@ Sign-off
 
 The scan-input miss and the shift-mode hold misses on the synchronizers' functional inputs came from the constraints, which were corrected at commit a0809d8 (shared crossing exceptions, scan inputs not timed into clk_tdc). Timing and crossings run again on the same database with the corrected constraints leave the readout path as the worst setup miss (-3.04 ns) and the hold misses at SRAM inputs, one chain start and the shift-mode cfg outputs; crossings then pass. The DRC check passed (862 rules). Its KLayout report still lists 2,070 M2.b and 8 NW.b1 markers, all on y = 831.6 um where the two fine SRAMs of a column abut, between the macros' own shapes, which the check does not count inside the kit's black boxes. The floorplan now keeps two rows between the fine SRAMs all the same. The whole run ended in ``SIGNOFF FAIL narwhal_hst (not signed off): 25 passed; failed: crossings, slack, clocks, electrical, record``; the record failed because ``runs/signoff.csv`` did not exist yet. The SRAM read paths at sign-off's slow extraction have +0.435 ns (512x32) and +1.678 ns (256x32) of slack without the SRAM clock offset.
 
-Our own checks on this database: the scan shift simulation of sign-off's final netlist passes all eight chains (1,014 flops each, two lockup latches); ``scripts/clock_check.tcl`` with sign-off's slow extraction passes insertion (2.493 ns max), skew (0.621 ns), port registers (0.187 ns) and hold-buffer area (1.95%), and fails the skew schedule, which the stock tree does not build.
+The project's own checks on this database: the scan shift simulation of sign-off's final netlist passes all eight chains (1,014 flops each, two lockup latches); ``scripts/clock_check.tcl`` with sign-off's slow extraction passes insertion (2.493 ns max), skew (0.621 ns), port registers (0.187 ns) and hold-buffer area (1.95%), and fails the skew schedule, which the stock tree does not build.
 
 .. image:: r03_final.png
    :width: 600

@@ -6,7 +6,7 @@ The second closure run, built with 8 threads from the synthesis of r06 (the RTL 
 What the estimates miss
 -----------------------
 
-Before this run we compared each net's wire capacitance on placement estimates with sign-off's typical extraction of the r06 release layout, for a sample of 2,107 nets from 50 um up. Most long nets come out shorter than estimated, but a tail comes out much longer:
+Before this run each net's wire capacitance on placement estimates was compared with sign-off's typical extraction of the r06 release layout, for a sample of 2,107 nets from 50 um up. Most long nets come out shorter than estimated, but a tail comes out much longer:
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,7 @@ Figures are from sign-off's whole run on r07 after ECO round 1 (at the commits a
 | `tb/` | self-checking testbench and the four-state check |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration, our hooks (floorplan, grid, scan, clock tree) and the ECO stage |
+| `flow/` | ORFS configuration, the project's hooks (floorplan, grid, scan, clock tree) and the ECO stage |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | own checks and reports |
 | `doc/` | specification, interface, verification notes, design review |
