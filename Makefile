@@ -69,20 +69,36 @@ define eco_round
 $(2): $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/6_final.gds
 $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/5_route.odb: | $(1)
 $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/6_final.gds: $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/5_route.odb \
-		flow/eco.tcl flow/eco_antennas.tcl | $(1)
+		flow/eco.tcl flow/eco_antennas.tcl flow/parasitics.tcl | $(1)
 	signoff run signoff/narwhal_hst.toml -D variant=$(1) --only parasitics -j $(NUM_CORES) --out build/signoff/pre_$(2)
 	mkdir -p $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)
 	cp $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/5_route.odb $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/5_3_base.odb
 	cp $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/5_route.sdc $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/5_3_base.sdc
-	$(ORFS_VARIANT)$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SPEF="$(call ECO_SPEF,$(2))" $(3)
+	$(ORFS_VARIANT)$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SPEF="$(call ECO_SPEF,$(2))"
 	$(ORFS_VARIANT)$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_antennas.tcl RUN_LOG_NAME_STEM=5_eco_antennas
 	$(ORFS_VARIANT)$(2) do-finish do-gds
 endef
-# A second round starts from the first round's layout and sign-off's parasitics of it. New nets are
-# timed with 1.4 times the estimated wire capacitance, the median that sign-off's slow extraction of r08
-# gave long nets against the estimates (see flow/eco.tcl).
-$(eval $(call eco_round,base,eco,ECO_WIRE_SCALE=1.4))
-$(eval $(call eco_round,eco,eco2,ECO_WIRE_SCALE=1.4))
+# A second round starts from the first round's layout and sign-off's parasitics of it.
+$(eval $(call eco_round,base,eco))
+$(eval $(call eco_round,eco,eco2))
+
+# WIRE ESTIMATES
+# flow/parasitics.tcl is generated: the flow's wire values fitted to sign-off's extraction of a routed
+# layout (FIT_VARIANT, with sign-off's parasitics and layout export of it in FIT_SIGNOFF).
+FIT_VARIANT ?= base
+FIT_SIGNOFF ?= build/signoff/pre_eco
+FIT_SOURCE ?= run r08 before its ECO
+FIT_TCL ?= flow/parasitics.tcl
+FIT_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(FIT_VARIANT)
+.PHONY: wire-rc-fit
+wire-rc-fit:
+	mkdir -p build/wire_rc_fit
+	FIT_ODB=$(FIT_RESULTS)/6_final.odb FIT_SDC=$(FIT_RESULTS)/6_final.sdc FIT_SPEF=build/wire_rc_fit/placement.spef \
+		openroad -exit -no_init -no_splash scripts/wire_rc_estimate.tcl >build/wire_rc_fit/estimate.log 2>&1 \
+		|| (tail build/wire_rc_fit/estimate.log; exit 1)
+	python3 scripts/wire_rc_fit.py $(FIT_SIGNOFF)/layout/final.def $(FIT_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+		--placement-spef build/wire_rc_fit/placement.spef --tcl $(FIT_TCL) \
+		--source "$(FIT_SOURCE): the routed DEF and typical SPEF that sign-off exported and extracted, and estimate_parasitics -placement of the same database with the platform's values"
 
 # HAND-OFF VIEWS
 # Views come from the variant that sign-off judges. Each timing view is written in a session of its

@@ -68,18 +68,25 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/long_wires.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export CTS_CLUSTER_DIAMETER = 100
-# Our hook runs on both sides of the tree builder: before it, the SRAM clock pins leave the clock nets;
+# The project's hook runs on both sides of the tree builder: before it, the SRAM clock pins leave the clock nets;
 # after it, the skew schedule is built, the constraints are read again and timing is repaired.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
+# WIRE ESTIMATES
+# Every stage estimates wires with values fitted to sign-off's extraction of the routed r08 layout
+# (scripts/wire_rc_fit.py), at sign-off's slow-corner capacitance. The platform's values read Metal5 at
+# 0.086 fF/um where the extraction gives 0.204 (typical), and long nets, which global routing puts on
+# Metal4 and Metal5, 1.45 to 2 times short, so that every repair before routing under-sized the beat
+# path and the reset nets (r08). Clock wires keep the platform's values, with which the tree met its
+# targets on the routed r08 layout.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
 # MARGINS
-# Sign-off extracts with the flow's own rules: its typical corner equals the flow's extraction net for
-# net, and its slow corner takes 1.12 times the capacitance (r06). Repair works on estimates before
-# routing, which read the long readout nets about a quarter short (0.43 pF at global routing, 0.59 pF
-# extracted, on r06). Setup gets 0.3 ns, which covers the 12% on a typical 2.5 ns of wire and cell
-# load; the long nets are left to the ECO, which repairs on sign-off's parasitics. Hold gets 0.12 ns,
-# since on r03 the SRAM-input paths repaired to +0.05 ns read -0.03 to -0.05 ns at sign-off.
+# Repair keeps a setup margin of 0.3 ns for what the fitted estimates still miss: the spread of single
+# nets about the fit and the detours that only routing makes. Hold gets 0.12 ns, since on r03 the
+# SRAM-input paths repaired to +0.05 ns read -0.03 to -0.05 ns at sign-off.
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.12
 # Slew and capacitance are repaired 15% inside the Liberty limits, since sign-off reads them at every

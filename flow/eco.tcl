@@ -3,17 +3,9 @@ load_design 5_3_base.odb 5_3_base.sdc
 source $::env(FASTROUTE_TCL)
 
 # WIRE ESTIMATES
-# Nets that the ECO adds or changes are timed on placement estimates until they are routed. Against
-# sign-off's slow extraction of r08, those estimates read nets short by 1.21 times at 20 to 50 fF, 1.54
-# times at 50 to 100 fF and 2.04 times at 100 to 200 fF (sums over the nets). ECO_WIRE_SCALE, where
-# set, scales the estimated signal wire capacitance by that factor.
-if {[info exists ::env(ECO_WIRE_SCALE)]} {
-  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
-  regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $stream] -> resistance capacitance
-  close $stream
-  set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $::env(ECO_WIRE_SCALE)}]
-  puts "ECO wire estimates: signal capacitance scaled by $::env(ECO_WIRE_SCALE)"
-}
+# Nets that the ECO adds or changes are timed on estimates until they are routed: load_design has read
+# the values fitted to sign-off's slow extraction (LAYER_PARASITICS_FILE), which replaced the factor of
+# 1.4 on the platform's signal capacitance that the ECO took on r08.
 
 # PARASITICS AND CONSTRAINTS
 # Every net takes the parasitics that sign-off extracted from the same layout at each corner. The

@@ -50,8 +50,15 @@ read_sdc $sdc_file
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
 } else {
-  # CLOCK_ESTIMATE=global_routing takes the wires of a globally routed database instead.
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  # CLOCK_ESTIMATE=global_routing takes the wires of a globally routed database instead. The wire
+  # values are the flow's own (CLOCK_PARASITICS, default flow/parasitics.tcl).
+  set parasitics flow/parasitics.tcl
+  if {[info exists ::env(CLOCK_PARASITICS)]} { set parasitics $::env(CLOCK_PARASITICS) }
+  if {![file isfile $parasitics]} {
+    verdict 0 inputs "CLOCK_PARASITICS names no file ($parasitics)"
+    finish
+  }
+  source $parasitics
   set estimate placement
   if {[info exists ::env(CLOCK_ESTIMATE)]} { set estimate $::env(CLOCK_ESTIMATE) }
   estimate_parasitics -$estimate

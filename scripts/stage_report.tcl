@@ -19,7 +19,10 @@ if {![string match 3_* $stage]} {
   set ::clock_tree_built 1
 }
 read_sdc $results/$stage.sdc
-source $platform/setRC.tcl
+# Wires are estimated with the flow's own values (flow/parasitics.tcl, or PARASITICS).
+set parasitics [file join [file dirname [info script]] .. flow parasitics.tcl]
+if {[info exists ::env(PARASITICS)]} { set parasitics $::env(PARASITICS) }
+source $parasitics
 if {[file exists $results/$stage.spef]} {
   read_spef $results/$stage.spef
 } elseif {[string match 5_* $stage] || [string match 6_* $stage]} {
