@@ -15,7 +15,7 @@
     "rtl/nw_fine_update.sv",
     "rtl/nw_bank.sv",
     "rtl/nw_frame_ctrl.sv",
-    "rtl/nw_readout.sv",
+    "rtl/nw_beat_slice.sv", "rtl/nw_readout.sv",
     "rtl/nw_cfg_regs.sv",
     "rtl/narwhal_hst.sv"
   ],

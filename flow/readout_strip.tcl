@@ -5,9 +5,9 @@
 # column to the east strip, west column to the spine's west edge), the beat select tree alternated
 # between the spine's east edge and the east strip, and its worst path crossed the east column four
 # times (-2.910 ns at sign-off). Every readout cell west of the east strip now moves into it, keeping
-# its height and its order from west to east, so that each bank's beat data crosses the die once and
-# the select tree ends beside stage 3. The repair that follows buffers the longer nets, and detailed
-# placement legalizes the cells.
+# its height and its order from west to east, except the banks' beat slices (u_readout/g_slice*),
+# which select each bank's beat bits beside the bank's data, so that only 64 bits a bank cross the
+# die. The repair that follows buffers the longer nets, and detailed placement legalizes the cells.
 source [file join [file dirname [info script]] channels.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,6 +31,7 @@ set source_left [$core xMin]
 set moved {}
 foreach inst [$block getInsts] {
   if {![string match u_readout/* [$inst getName]]} continue
+  if {[string first u_readout/g_slice [$inst getName]] == 0} continue
   if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
   lassign [$inst getLocation] x y
   if {$x >= $band_left} continue

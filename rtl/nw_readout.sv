@@ -40,7 +40,6 @@ module nw_readout #(
 );
 
   localparam int CAND_BEATS = 6 * NCAND;
-  localparam int CAND_BITS = 16 * NCAND * 24;
 
   localparam logic [1:0] PHASE_HEADER = 2'd0;
   localparam logic [1:0] PHASE_CAND   = 2'd1;
@@ -71,17 +70,13 @@ module nw_readout #(
   logic [8:0]  s1_index;
   logic        s2_valid;
   logic        s2_last;
-  logic        s2_header;                  // one-hot beat select
-  logic [CAND_BEATS-1:0] s2_cand;
-  logic [3:0]  s2_base;
-  logic [3:0]  s2_fine;
+  logic        s2_header;                  // the header beat; the banks' selects are in the slices
+  logic [3:0][63:0] beat_part;
   logic [63:0] beat_value;
   logic        s3_valid;
   logic        s3_last;
   logic [63:0] s3_data;
 
-  logic [CAND_BITS-1:0] cand_string;
-  logic [255:0]         base_string;
   logic [63:0]          header_beat;
 
   logic [3:0][63:0] skid_data;
@@ -102,13 +97,9 @@ module nw_readout #(
   logic [31:0] rb_word;
 
   // RECORD STRINGS
-  for (genvar z = 0; z < 16; z++) begin : g_zone
-    for (genvar r = 0; r < NCAND; r++) begin : g_rank
-      assign cand_string[(z * NCAND + r) * 24 +: 24] = {cand_count[z % 4][z / 4][r], cand_bin[z % 4][z / 4][r]};
-    end
-    assign base_string[z * 16 +: 16] = {slot_base[z % 4][z / 4][1], slot_base[z % 4][z / 4][0]};
-  end
-
+  // The candidate string holds, zone by zone, each rank's count and bin (24 bits); the base string
+  // each zone's two slot bases. Zone z is bank z % 4's zone z / 4. Each bank's slice of the beat select
+  // (nw_beat_slice) builds its own bits of both.
   assign header_beat = {16'h4E48, 8'(NCAND), 8'h00, frame_number, shots};
 
   // STREAM SEQUENCING
@@ -183,6 +174,8 @@ module nw_readout #(
   // A bank returns fine data two cycles after fine_rd_en, from its own capture flops. The sources
   // are spread over the bank channels, so stage 2 only selects the beat, with a select decoded
   // one-hot in stage 1, and stage 3 registers it before the output register and the skid buffer.
+  // Stage 2 is split by bank: each bank's slice holds its own select registers and gates beside the
+  // bank's data and gives 64 bits, and stage 3 takes the OR of the four slices and the header.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -192,9 +185,6 @@ module nw_readout #(
       s2_valid <= 1'b0;
       s2_last <= 1'b0;
       s2_header <= 1'b0;
-      s2_cand <= '0;
-      s2_base <= 4'd0;
-      s2_fine <= 4'd0;
       s3_valid <= 1'b0;
       s3_last <= 1'b0;
       s3_data <= 64'd0;
@@ -206,13 +196,10 @@ module nw_readout #(
         s1_index <= index;
       end
 
-      // The selects are zero between beats, so the select tree and stage 3 stay quiet while the banks count.
+      // The selects are zero between beats, so the select gates and stage 3 stay quiet while the banks count.
       s2_valid <= s1_valid;
       s2_last <= s1_last;
       s2_header <= s1_valid && s1_phase == PHASE_HEADER;
-      s2_cand <= s1_valid && s1_phase == PHASE_CAND ? CAND_BEATS'(1) << s1_index : '0;
-      s2_base <= s1_valid && s1_phase == PHASE_BASE ? 4'b0001 << s1_index[1:0] : 4'b0000;
-      s2_fine <= s1_valid && s1_phase == PHASE_FINE ? 4'b0001 << s1_index[8:7] : 4'b0000;
 
       s3_valid <= s2_valid;
       s3_last <= s2_last;
@@ -221,16 +208,22 @@ module nw_readout #(
   end
 
   // Beat select
-  always_comb begin
-    beat_value = s2_header ? header_beat : 64'd0;
-    for (int j = 0; j < CAND_BEATS; j++) begin
-      beat_value = beat_value | (s2_cand[j] ? cand_string[64 * j +: 64] : 64'd0);
-    end
-    for (int b = 0; b < 4; b++) begin
-      beat_value = beat_value | (s2_base[b] ? base_string[64 * b +: 64] : 64'd0);
-      beat_value = beat_value | (s2_fine[b] ? fine_rd_data[b] : 64'd0);
-    end
+  for (genvar b = 0; b < 4; b++) begin : g_slice
+    nw_beat_slice #(.NCAND(NCAND), .BANK(b)) u_slice (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .s1_valid     (s1_valid),
+      .s1_phase     (s1_phase),
+      .s1_index     (s1_index),
+      .cand_bin     (cand_bin[b]),
+      .cand_count   (cand_count[b]),
+      .slot_base    (slot_base[b]),
+      .fine_rd_data (fine_rd_data[b]),
+      .beat_part    (beat_part[b])
+    );
   end
+
+  assign beat_value = (s2_header ? header_beat : 64'd0) | beat_part[0] | beat_part[1] | beat_part[2] | beat_part[3];
 
   // OUTPUT REGISTER AND SKID BUFFER
   // The skid buffer is never full when a beat arrives, because issue is limited by the credit count.
