@@ -196,7 +196,7 @@ The outline is 2328.48 x 1663.20 um (3.873 mm2), a 1.4:1 rectangle wider than ta
    * - east strip
      - readout; ``dsp_`` pins on the east edge
 
-Each bank channel holds the bank's update pipelines and its four zone trackers, facing the pins of both of its SRAMs. Readout cells that global placement puts west of the east strip, in the spine or in a channel, are moved into the east strip before the first repair, keeping their order from west to east: a readout net from one channel of a column to the other must route round the fine SRAMs, and a select tree split between the spine and the east strip crosses the east column once for each change of side. Each bank's beat data then crosses the die once, and the select tree ends beside its stage-3 register. The read capture flops sit in the first rows below the DOUT pins. SRAMs block Metal1 to Metal4, so no pin lies beside a macro strip, and signals cross a macro only on Metal5. Macro halos are at least 20 um on the pin side.
+Each bank channel holds the bank's update pipelines and its four zone trackers, facing the pins of both of its SRAMs. Readout cells that global placement puts in a channel are moved to the east strip (east column) or the spine's west edge (west column) before the first repair, because a readout net from one channel of a column to the other must route round the fine SRAMs. The read capture flops sit in the first rows below the DOUT pins. SRAMs block Metal1 to Metal4, so no pin lies beside a macro strip, and signals cross a macro only on Metal5. Macro halos are at least 20 um on the pin side.
 
 The grid has Metal1 followpins, Metal5 straps across the SRAMs to reach their Metal4 supply pins (VDD, VDDARRAY joined to VDD, VSS), and TopMetal1 straps over the whole core as the block's supply pins, with no ring. The IR analysis feeds the grid where the chip's TopMetal2 straps cross TopMetal1, at the pitch given in the integration notes. Static drop is at most 3% per rail.
 

@@ -138,3 +138,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 78,059
      - 1,200,444
      - ``r08_readout_strip.rst``
+   * - r09
+     - 17e8665
+     - global routing, stopped (no convergence); fitted wire estimates, whole readout in the east strip
+     - -0.589 (tree, estimates)
+     - -1.08 (tree, estimates)
+     - +0.116 (tree, estimates)
+     - 24,833 at iteration 20
+     - 
+     - 80,908
+     - 1,268,407
+     - ``r09_fitted_estimates.rst``
