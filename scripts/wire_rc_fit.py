@@ -26,6 +26,7 @@ PLATFORM_C = {"Metal1": 1e-10, "Metal2": 1.69121e-4, "Metal3": 1.82832e-4, "Meta
               "Metal5": 8.57431e-05}
 PLATFORM_SIGNAL_C = 1.73072e-4
 PLATFORM_SIGNAL_R = 2.07259e-3
+PLATFORM_CLOCK_C = 1.44812e-4
 
 
 def fail(message):
@@ -54,9 +55,12 @@ def read_def(path):
                 break
             text = line.strip()
             if text.startswith("- "):
-                current = {"vias": 0}
+                current = {"vias": 0, "clock": False}
                 nets[text.split()[1].replace("\\", "")] = current
                 layer = None
+            if current is not None and "+ USE CLOCK" in text:
+                current["clock"] = True
+            if text.startswith("- "):
                 continue
             if current is None:
                 continue
@@ -82,7 +86,7 @@ def read_def(path):
         fail(f"{path}: no UNITS or NETS section")
     for net in nets.values():
         for key in list(net):
-            if key != "vias":
+            if key not in ("vias", "clock"):
                 net[key] /= units
     return nets
 
@@ -214,10 +218,19 @@ def main():
     if args.placement_spef:
         estimate = read_spef(args.placement_spef)
         pairs = []
+        clocks = []
         for name, (cap, res) in extracted.items():
             if name in estimate and name in routed and estimate[name][0] > 0.0:
                 steiner = estimate[name][0] / (PLATFORM_SIGNAL_C * 1e3)
                 pairs.append((cap, res, steiner))
+                if routed[name]["clock"]:
+                    clocks.append((cap, res, estimate[name][0] / (PLATFORM_CLOCK_C * 1e3)))
+        # The bands below count every net, clock nets too, as the signal value was first fitted. Clock
+        # nets are estimated with the clock value, from which their own Steiner length is taken.
+        if clocks:
+            length = sum(p[2] for p in clocks)
+            print(f"clock nets: {len(clocks)}, extracted per Steiner um C {sum(p[0] for p in clocks) / length:.4f} fF"
+                  f" R {sum(p[1] for p in clocks) / length:.4f} ohm (platform clock 0.1448 fF, 2.4860 ohm)")
         print(f"placement estimate: {len(pairs)} nets")
         for lo, hi in ((0, 50), (50, 150), (150, 400), (400, 1000), (1000, 1e9)):
             band = [p for p in pairs if lo <= p[2] < hi]
