@@ -196,7 +196,7 @@ The outline is 2328.48 x 1663.20 um (3.873 mm2), a 1.4:1 rectangle wider than ta
    * - east strip
      - readout; ``dsp_`` pins on the east edge
 
-Each bank channel holds the bank's update pipelines and its four zone trackers, facing the pins of both of its SRAMs. Readout cells that global placement puts west of the east strip, in the spine or in a channel, are moved into the east strip before the first repair, keeping their order from west to east: a readout net from one channel of a column to the other must route round the fine SRAMs, and a select tree split between the spine and the east strip crosses the east column once for each change of side. Each bank's beat data then crosses the die once, and the select tree ends beside its stage-3 register. The read capture flops sit in the first rows below the DOUT pins. SRAMs block Metal1 to Metal4, so no pin lies beside a macro strip, and signals cross a macro only on Metal5. Macro halos are at least 20 um on the pin side.
+Each bank channel holds the bank's update pipelines and its four zone trackers, facing the pins of both of its SRAMs. Readout cells that global placement puts west of the east strip, in the spine or in a channel, are moved into the east strip before the first repair, keeping their order from west to east, except the four beat slices, which stay beside their banks: a readout net from one channel of a column to the other must route round the fine SRAMs, and a select tree split between the spine and the east strip crosses the east column once for each change of side. Each slice selects its bank's bits of a beat beside the bank's data, so that 64 bits a bank cross the die to the readout's stage 3. The read capture flops sit in the first rows below the DOUT pins. SRAMs block Metal1 to Metal4, so no pin lies beside a macro strip, and signals cross a macro only on Metal5. Macro halos are at least 20 um on the pin side.
 
 The grid has Metal1 followpins, Metal5 straps across the SRAMs to reach their Metal4 supply pins (VDD, VDDARRAY joined to VDD, VSS), and TopMetal1 straps over the whole core as the block's supply pins, with no ring. The IR analysis feeds the grid where the chip's TopMetal2 straps cross TopMetal1, at the pitch given in the integration notes. Static drop is at most 3% per rail.
 
@@ -228,4 +228,4 @@ The requirements estimated about 30,000 placed cells. That estimate assumed abou
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1503f83. The bench passes all eleven runs on it, the mutation check catches 28 of 30 and 17 of 20 mutants, and coverage is 99.8% of lines and 98.9% of branches. Any later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, written in its commit. Since the freeze, ``nw_readout`` gained a register stage on its beat path (commit 6a527eb), because the routed run r03 failed setup there by 3.0 ns.
+The RTL is frozen at commit 1503f83. The bench passes all eleven runs on it, the mutation check catches 28 of 30 and 17 of 20 mutants, and coverage is 99.8% of lines and 98.9% of branches. Any later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, written in its commit. Since the freeze, ``nw_readout`` gained a register stage on its beat path (commit 6a527eb), because the routed run r03 failed setup there by 3.0 ns. Its stage-2 beat select was then split into one slice for each bank (``nw_beat_slice``, commit f60aae1), with function and latency unchanged, because r08's worst setup path (-2.910 ns at sign-off) ran through a select tree that mixed the bits of all four banks, and r09's global routing did not converge with that tree in the east strip.
