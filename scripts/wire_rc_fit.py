@@ -41,7 +41,6 @@ def read_def(path):
     in_nets = False
     current = None
     layer = None
-    last = None
     with open(path) as stream:
         for line in stream:
             if units is None and line.startswith("UNITS DISTANCE MICRONS"):
