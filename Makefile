@@ -3,8 +3,8 @@ FLOW_BUILD ?= build/flow
 FLOW_VARIANT ?= base
 RTL_DIR ?= rtl
 
-# ORFS results repeat exactly only at a fixed thread count.
-NUM_CORES ?= 8
+# ORFS results repeat exactly only at a fixed thread count; r10 was built with 6 (synthesis to the ECO).
+NUM_CORES ?= 6
 
 ORFS_VARIANT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(NUM_CORES) RTL_DIR=$(abspath $(RTL_DIR)) FLOW_VARIANT=

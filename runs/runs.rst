@@ -149,3 +149,25 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 80,908
      - 1,268,407
      - ``r09_fitted_estimates.rst``
+   * - r09b
+     - 936d34b
+     - GDS (variant r09b), fitted estimates with r08's readout placement, sign-off timing checks; ECO round 1 below the record
+     - -0.508 (sign-off)
+     - -1.968 (sign-off)
+     - +0.060 (sign-off)
+     - 0
+     - 0 (router)
+     - 78,739
+     - 1,215,604
+     - ``r09b_fitted_estimates.rst``
+   * - r10
+     - f60aae1
+     - GDS (variant r10), beat select split by bank (RTL), sign-off timing checks
+     - +0.592 (sign-off)
+     - 0 (sign-off)
+     - +0.032 (sign-off)
+     - 0
+     - 0 (router)
+     - 78,988
+     - 1,209,846
+     - ``r10_beat_slices.rst``
