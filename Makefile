@@ -196,10 +196,13 @@ views-check:
 # SIGN-OFF
 # Rebuilds the block to GDS, runs the sign-off command and the project's own checks.
 SIGNOFF_OUT ?= build/signoff/narwhal_hst
+# Sign-off only reads the layout, so its thread count can differ from the flow's.
+SIGNOFF_JOBS ?= $(NUM_CORES)
 .PHONY: signoff own-checks
+# The own checks run whatever the verdict, and the target then fails if sign-off failed.
 signoff: views
-	signoff run signoff/narwhal_hst.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) -v | tee build/signoff.log
-	$(MAKE) own-checks
+	status=0; signoff run signoff/narwhal_hst.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) -v \
+		>build/signoff.log 2>&1 || status=$$?; tail -n 60 build/signoff.log; $(MAKE) own-checks && exit $$status
 
 own-checks:
 	scripts/xcheck.sh --self-test

@@ -47,3 +47,8 @@ The clock check on sign-off's slow parasitics of the base::
 The tracker trees come out late, as they did in r08 (+0.228 ns): both failures are the tracker registers, which the ECO sets on sign-off's parasitics.
 
 Figures of the base from the flow's final report: 78,739 cells, 1,215,604 um2 of standard cells, 57.2% utilization.
+
+ECO round 1
+-----------
+
+ECO round 1 (variant ``eco``, 8 threads) was started from this base with sign-off's parasitics of it. Its own timing before repair read -0.442 ns, and after repair +0.114 ns, with 315 nets changed and rerouted. The machine that ran it was replaced while the round was writing its GDS, so the round's layout was never read by sign-off or by the clock check, and nothing is claimed for it. It was not run again, because r10 had by then replaced r09b as the closure candidate.

@@ -151,7 +151,7 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - ``r09_fitted_estimates.rst``
    * - r09b
      - 936d34b
-     - GDS (variant r09b), fitted estimates with r08's readout placement, sign-off timing checks; ECO round 1 below the record
+     - GDS (variant r09b), fitted estimates with r08's readout placement, sign-off timing checks; ECO round 1 run but never judged
      - -0.508 (sign-off)
      - -1.968 (sign-off)
      - +0.060 (sign-off)
