@@ -271,6 +271,76 @@ estimate_parasitics -placement
 foreach {corner spef} $::env(ECO_SPEF) {
   read_spef -corner $corner $spef
 }
+# SRAM INPUT SLEW
+# The SRAM inputs allow 0.595 ns of slew at the slow corner, far below the cells' own limit, so a small
+# gate that is driven slowly can meet its own limit and miss the pin's (r10: an o21ai_1 behind an inv_1
+# with 0.22 pF on its output). repair_design only resizes or buffers the net at the pin, which cannot
+# help there, so each such gate, or the cell that drives its slowest input when that input is already
+# slower than the pin's limit, is made one size larger until the pin meets its limit with a margin.
+proc sram_slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set report [sta::redirect_string_end]
+  set misses {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { dict set misses $name $limit }
+  }
+  return $misses
+}
+proc larger_master {inst} {
+  if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} { return "" }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> other_family other_size]} continue
+      if {$other_family ne $family || $other_size <= $size} continue
+      if {$best eq "" || $other_size < [lindex $best 0]} { set best [list $other_size [$master getName]] }
+    }
+  }
+  return [lindex $best 1]
+}
+set slew_margin 0.05
+set slew_limits [sram_slew_misses]
+for {set round 0} {$round < 4} {incr round} {
+  set grown 0
+  dict for {name limit} $slew_limits {
+    set pin [get_pins $name]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit - $slew_margin} continue
+    set gate [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    set slowest ""
+    set slowest_slew 0
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set input_slew [get_property [get_pins [$gate getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$input_slew > $slowest_slew} { lassign [list $iterm $input_slew] slowest slowest_slew }
+    }
+    set target $gate
+    if {$slowest ne "" && ($slowest_slew > $limit || [larger_master $gate] eq "")} {
+      set target [[[$slowest getNet] getFirstOutput] getInst]
+    }
+    set master [larger_master $target]
+    if {$master eq ""} {
+      puts "ECO SRAM input slew: $name at [format %.3f $slew] ns, no larger size of [$target getName]"
+      continue
+    }
+    puts [format "ECO SRAM input slew: %s at %.3f ns (limit %.4f), %s %s to %s" $name $slew $limit \
+      [$target getName] [[$target getMaster] getName] $master]
+    $target swapMaster [[ord::get_db] findMaster $master]
+    incr grown
+  }
+  if {$grown == 0} break
+  estimate_parasitics -placement
+  foreach {corner spef} $::env(ECO_SPEF) {
+    read_spef -corner $corner $spef
+  }
+}
+dict for {name limit} $slew_limits {
+  puts [format "ECO SRAM input slew: %s ends at %.3f ns, limit %.4f" $name [get_property [get_pins $name] slew_max] $limit]
+}
+
 # The parasitics are sign-off's own, so the margins need only cover the rerouted nets.
 repair_design_helper
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose

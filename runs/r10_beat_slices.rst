@@ -48,4 +48,82 @@ Figures of the base from the flow's final report: 78,988 cells, 1,209,846 um2 of
 ECO round 1
 -----------
 
-ECO round 1 (variant ``r10eco``, 6 threads) started from this base with sign-off's parasitics of it; it had not ended when this record was written, and neither its layout nor sign-off's view of it is judged here.
+The variant ``r10eco`` that was started first was lost with its machine before it ended. The whole flow was then rebuilt on a new machine with ``make eco`` at commit 2b2afab (6 threads). The base came out as before, with 25.50% of the routing resources used and the same slack before repair (setup +0.592 ns, hold +0.032 ns), so r10 repeats exactly from committed files.
+
+The round set the scheduled clock groups on sign-off's parasitics. The tracker tree of bank 1 had the largest error (+0.169 ns routed, -0.001 ns expected after sizing), and the east strip's port-register region the next (-0.180 ns routed, -0.045 ns expected). Repair found the four slew misses at the SRAM address pins, inserted one buffer and one hold buffer, and 147 nets were rerouted with no router violation and no antenna fault.
+
+Sign-off's timing checks on this layout (``--only parasitics,slack,electrical,clocks``) pass setup (+0.437 ns at the slow corner), hold (+0.017 ns at the fast corner, into bank 3's coarse SRAM data input), output hold, recovery, removal and the port skew (0.110 ns) in both modes. The slew misses are unchanged::
+
+   fail slew/func/slow_1p08V_125C: 4 pins over; worst u_bank3/u_fine/u_sram/u_macro/B_ADDR[5] 0.7264 ns (at most 0.5952)
+
+The clock check on sign-off's slow parasitics of this layout passes every target, with the tracker registers at +0.155 ns mean (worst 0.042 ns off) and the SRAM pins at -0.340 ns (worst 0.024 ns off)::
+
+   PASS  skew       clk_core 0.548 ns with offsets, limit 0.8
+   PASS  ports      clk_core 341 port registers within 0.115 ns, limit 0.3
+   PASS  offsets    clk_core +0.15 (C5 candidate insert gains the offset) 1440 pins achieved +0.155 mean, worst deviation 0.042 ns, limit 0.150
+   CLOCK CHECK PASSED
+
+The path into the worst pin shows why repair could not help. The net at the pin is 43 um long and carries 20 fF, but its o21ai_1 driver, the only size of that cell, is driven by an inv_1 that carries 0.217 pF with a slew of 1.1 ns::
+
+   2    0.217    1.107    0.895    3.659 v u_bank3/u_fine/_3166_/Y (sg13g2_inv_1)
+                 1.117    0.091    3.750 v u_bank3/u_fine/_3261_/A2 (sg13g2_o21ai_1)
+   1    0.020    0.545    0.719    4.469 ^ u_bank3/u_fine/_3261_/Y (sg13g2_o21ai_1)
+                 0.726    0.001    4.469 ^ u_bank3/u_fine/u_sram/u_macro/B_ADDR[5] (RM_IHPSG13_2P_256x32_c2_bm_bist)
+
+The inverter meets the cells' own limit of 2.5 ns, so repair_design does not touch it, and resizing or buffering the pin's net cannot make the o21ai_1 faster. The ECO stage now grows, one size at a time, either the gate at each SRAM input over its limit or, where that gate's slowest input is already slower than the pin's limit, the cell that drives it, until the pin meets the limit with 0.05 ns to spare. Tried on this layout with sign-off's parasitics, the step took the four inverters to inv_2, and the one behind B_ADDR[5] to inv_4, and the pins ended between 0.485 and 0.506 ns.
+
+ECO round 1 with the SRAM input step
+------------------------------------
+
+``make eco`` with the new step, on the same base and sign-off's same parasitics of it. The clock groups came out as in the first try. The step grew the same four inverters, and repair then inserted two buffers in five nets. 101 nets were rerouted, with no router violation and no antenna fault::
+
+   ECO SRAM input slew: u_bank3/u_fine/u_sram/u_macro/B_ADDR[5] at 0.578 ns (limit 0.5952), u_bank3/u_fine/_3166_ sg13g2_inv_2 to sg13g2_inv_4
+   ECO SRAM input slew: u_bank3/u_fine/u_sram/u_macro/B_ADDR[5] ends at 0.506 ns, limit 0.5952
+   ECO: 101 nets changed or new
+
+Sign-off's timing checks on the rerouted layout (``--only parasitics,slack,electrical,clocks``) pass every item in both modes. The only failure was the pending row for the slew misses, which nothing failed under any more::
+
+   pass slew/func/slow_1p08V_125C: 0 pins over; worst u_bank3/u_fine/u_sram/u_macro/B_ADDR[5] 0.5064 ns (at most 0.5952)
+   pass setup/func/slow_1p08V_125C: 0.43729 ns (at least 0), u_readout/outstanding[2]$_DFF_PN0_/Q to u_bank3/u_pipe_gate/u_cell/GATE
+   pass hold/func/fast_1p32V_m40C: 0.017142 ns (at least 0), u_bank3/u_coarse/c5_data[3]$_DFF_PN0_/Q to u_bank3/u_coarse/u_sram/u_macro/B_DIN[3]
+   pass port_skew/func/slow_1p08V_125C/clk_core: 0.10989 ns (at most 0.5)
+
+The clock check on sign-off's slow parasitics of this layout passes every target (``CLOCK CHECK PASSED``), with the figures of the first try to within 1 ps: tracker registers +0.154 ns mean, worst 0.042 ns off; SRAM pins -0.340 ns, worst 0.024 ns off; clk_core skew with offsets 0.548 ns; 528 hold buffers, 0.71% of the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off timing checks, slow corner unless named
+     - r10 base
+     - ECO, first try
+     - ECO with the SRAM input step
+   * - setup WNS (ns)
+     - +0.592
+     - +0.437
+     - +0.437
+   * - hold WNS, fast (ns)
+     - +0.032
+     - +0.017
+     - +0.017
+   * - slew pins over
+     - 4
+     - 4
+     - 0
+   * - worst SRAM address slew (ns, limit 0.595)
+     - 0.726
+     - 0.726
+     - 0.506
+   * - tracker offset, mean / worst (ns)
+     - +0.219 / 0.186
+     - +0.155 / 0.042
+     - +0.154 / 0.042
+   * - clk_core port registers (ns)
+     - 0.275
+     - 0.115
+     - 0.115
+
+Figures of the ECO layout from the flow's final report: 79,061 cells, 1,210,150 um2 of standard cells, 57.1% utilization.
+
+The whole sign-off run on this layout is recorded below. Hold at the fast corner keeps 17 ps into bank 3's coarse SRAM data input, which is thin. The ECO repairs hold towards a margin of 0.08 ns, but its hold repair reported this pin as its worst endpoint (+0.018 ns), inserted no buffer and ended with +0.087 ns at another endpoint. The log gives no reason for leaving the pin, and it was not looked into further.
+
+.. image:: r10_eco.png
