@@ -110,21 +110,21 @@ Clocks
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 1.294 to 2.667
-     - 0.826 to 1.860
-     - 0.559 to 1.368
+     - 1.190 to 1.710
+     - 0.779 to 1.097
+     - 0.540 to 0.755
    * - ``clk_cfg``
-     - 1.686 to 1.733
-     - 1.074 to 1.106
-     - 0.733 to 0.757
+     - 1.500 to 1.705
+     - 0.962 to 1.099
+     - 0.665 to 0.763
    * - ``clk_tdc``
-     - 1.678 to 1.714
-     - 1.060 to 1.091
-     - 0.721 to 0.751
+     - 1.756 to 1.799
+     - 1.110 to 1.150
+     - 0.756 to 0.794
 
-These are the views' minimum and maximum clock-tree paths, without derates and with an undriven clock pin. The mean arrival at the slow corner, with the 5% derate and the assumed buf_8 clock driver, is 2.014 ns (``clk_core``), 1.842 ns (``clk_cfg``) and 1.832 ns (``clk_tdc``). The ``clk_core`` mean lies 0.17 ns above the other two, because the spine's registers come late (see the open items).
+These are the views' minimum and maximum clock-tree paths (rising edge), without derates and with an undriven clock pin. The mean arrival at the slow corner, with the 5% derate and the assumed buf_8 clock driver, is 1.757 ns (``clk_core``), 1.798 ns (``clk_cfg``) and 1.900 ns (``clk_tdc``), so the three means lie within 0.143 ns of each other.
 
-The skew schedule runs the 16 SRAM clock pins 0.35 ns earlier and the 1,440 zone tracker registers 0.15 ns later than the mean of ``clk_core``. On the current layout the trackers achieve +0.118 ns (worst register 0.093 ns off) and the SRAM pins -0.445 ns (worst pin 0.152 ns off). The upper ``clk_core`` figures above come from registers in the spine, among them a readout scan port register at 2.758 ns.
+The skew schedule runs the 16 SRAM clock pins 0.35 ns earlier and the 1,440 zone tracker registers 0.15 ns later than the mean of ``clk_core``. On the current layout (run r10 after its ECO round) the trackers achieve +0.154 ns (worst register 0.042 ns off) and the SRAM pins -0.340 ns (worst pin 0.024 ns off). At the slow corner the earliest ``clk_core`` pin is an SRAM clock pin and the latest a tracker register.
 
 Resets
 ------
@@ -134,26 +134,21 @@ Each reset port is asserted asynchronously, with no timing requirement beyond th
 Scan
 ----
 
-Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, 1,032 or 1,033 flops each, ordered by placement. Every chain starts and ends on a ``clk_core`` flop, and it passes into ``clk_cfg`` or ``clk_tdc`` and back through a lockup latch at each change, two latches per chain and four in chain 1. No chain ends on a synchronizer's first stage. In the shift mode all three clock ports carry one test clock at 25 MHz, ``scan_en`` and ``scan_mode`` are 1, clock gates are open through their test input, and reset synchronizers pass the reset ports directly.
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, 1,035 or 1,036 flops each, ordered by placement. Every chain starts and ends on a ``clk_core`` flop, and it passes into ``clk_cfg`` or ``clk_tdc`` and back through a lockup latch at each change, two latches per chain and four in chain 1. No chain ends on a synchronizer's first stage. In the shift mode all three clock ports carry one test clock at 25 MHz, ``scan_en`` and ``scan_mode`` are 1, clock gates are open through their test input, and reset synchronizers pass the reset ports directly.
 
 Supply
 ------
 
 The block's supply pins are its TopMetal1 straps, 2.2 um wide and running north to south over the whole block: 31 VDD straps with left edges at x = 50.3 + 75.6 k um and 31 VSS straps at x = 12.5 + 75.6 k um. The block has no ring. The SRAM array supply is tied to VDD inside the block.
 
-Static IR drop was analysed at 112.9 mW (typical corner, sustained workload), with the grid fed where the chip's TopMetal2 straps cross the block's straps, taken as horizontal TopMetal2 straps every 150 um. The block's own drop is 0.094% on VSS (1.13 mV) and 0.109% on VDD (1.31 mV), which leaves 2.90% and 2.89% of the 3% per rail to the chip's grid down to its TopMetal2 straps.
+Static IR drop was analysed at 112.3 mW (typical corner, sustained workload), with the grid fed where the chip's TopMetal2 straps cross the block's straps, taken as horizontal TopMetal2 straps every 150 um. The block's own drop is 0.105% on VSS (1.26 mV) and 0.093% on VDD (1.12 mV), which leaves 2.89% and 2.90% of the 3% per rail to the chip's grid down to its TopMetal2 straps.
 
 Constraints
 -----------
 
 Use ``func.sdc`` in the functional mode and ``shift.sdc`` in the scan shift mode. Both read ``crossings.sdc``, which bounds the converter crossings. The port budgets in the table above count from the mean clock arrival at the block's registers in the functional mode. In the shift mode the tester drives ``scan_in`` and samples ``scan_out`` 10 ns from the mean clock arrival, a quarter of the test period.
 
-Open items
-----------
+Status
+------
 
-The block is not signed off. The items below are open on the current layout (r07 after ECO round 1), and the block's ``signoff/pending`` list gives each with its figure.
-
-- Setup at the slow corner misses by 1.307 ns on 16 endpoints into the readout's beat register.
-- 37 pins exceed the slew limit and 9 the capacitance limit at the slow corner, on long readout nets, and two clock-tree buffers of the west strip drive 16 pins against a fanout limit of 8.
-- The spine's clock tree comes late: ``clk_core`` reaches 2.931 ns of insertion, its skew with offsets is 1.444 ns, its port registers spread over 0.761 ns, and the readout scan port register ``s2_cand[10]`` sits 0.838 ns from the mean at the slow corner. The chip's tree must not balance to that register.
-- The SRAM clock pins achieve -0.445 ns against the scheduled -0.35 ns, the worst pin 0.152 ns off.
+The block is signed off on the current layout (run r10 after ECO round 1): the whole sign-off run passes both modes at every corner, and nothing is open. The smallest margin is hold at the fast corner, 17 ps into the data input of bank 3's coarse SRAM.

@@ -124,6 +124,23 @@ The clock check on sign-off's slow parasitics of this layout passes every target
 
 Figures of the ECO layout from the flow's final report: 79,061 cells, 1,210,150 um2 of standard cells, 57.1% utilization.
 
-The whole sign-off run on this layout is recorded below. Hold at the fast corner keeps 17 ps into bank 3's coarse SRAM data input, which is thin. The ECO repairs hold towards a margin of 0.08 ns, but its hold repair reported this pin as its worst endpoint (+0.018 ns), inserted no buffer and ended with +0.087 ns at another endpoint. The log gives no reason for leaving the pin, and it was not looked into further.
+Hold at the fast corner keeps 17 ps into bank 3's coarse SRAM data input, which is thin. The ECO repairs hold towards a margin of 0.08 ns, but its hold repair reported this pin as its worst endpoint (+0.018 ns), inserted no buffer and ended with +0.087 ns at another endpoint. The log gives no reason for leaving the pin, and it was not looked into further.
 
 .. image:: r10_eco.png
+
+Whole sign-off run
+------------------
+
+The committed views were rebuilt from this layout (``make views-build``, ``make views-refresh``), the pending list was removed, and the whole run was made with ``signoff run signoff/narwhal_hst.toml -j 14 --record``. It passed every check, both modes at every corner::
+
+   PASS  slack        39 of 39 items passed, 194 s
+   PASS  electrical   19 of 19 items passed, 190 s
+   PASS  lvs          11 of 11 items passed, 1142 s
+   PASS  drc          3 of 3 items passed, 5289 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS narwhal_hst: 30 passed; not applicable: frozen, levels, faults, record
+
+Its figures include 79,053 placed cells, 1,210,150 um2 of standard cells, 112.3 mW at the typical corner on the sustained workload, and a static drop of 0.105% (VSS) and 0.093% (VDD). They are in ``signoff.csv``.
+
+The project's own checks (``make own-checks``) were run on the same output and pass: the four-state check and its bad case, the GDS extent check and its bad case, the scan shift simulation of sign-off's final netlist (8 chains of 1,035 or 1,036 flops, each ``PASS``), the clock check on sign-off's slow parasitics (``CLOCK CHECK PASSED``), and the LEF and Liberty checks with their bad inputs. The same layout checks had already passed on the base (placement, macros, grid, routing, antenna, DRC, LVS; ``--only``, 8 threads).
+

@@ -171,3 +171,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 78,988
      - 1,209,846
      - ``r10_beat_slices.rst``
+   * - r10 ECO
+     - e5b4dd8
+     - ECO round 1 (variant eco) with the SRAM input step, whole sign-off run: SIGNOFF PASS
+     - +0.437 (sign-off)
+     - 0 (sign-off)
+     - +0.017 (sign-off)
+     - 0
+     - 0 (router)
+     - 79,053 (sign-off)
+     - 1,210,150 (sign-off)
+     - ``r10_beat_slices.rst``
