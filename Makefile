@@ -174,9 +174,10 @@ $(VIEWS)/scan_chains.csv $(VIEWS)/scan_order.csv &: $(VIEWS)/narwhal_hst.v
 	python3 scripts/views_scan.py --netlist $< --summary $(VIEWS)/scan_chains.csv --order $(VIEWS)/scan_order.csv
 
 # The LEF and the three timing views are committed under views/, and sign-off compares them with the
-# ones just built.
+# ones just built. The skew schedule with each pin's achieved offset is committed beside them.
 views-refresh:
-	cp $(VIEWS)/narwhal_hst.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/narwhal_hst_$(corner).lib) views/
+	cp $(VIEWS)/narwhal_hst.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/narwhal_hst_$(corner).lib) \
+		$(VIEWS)/skew_schedule.csv views/
 
 # Each check passes on the built view and fails on each bad input, at the item that the input breaks.
 LIBERTY_CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
