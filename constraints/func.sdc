@@ -97,3 +97,23 @@ if {[info exists ::env(NARWHAL_CONSTRAINTS)]} {
 } else {
   source [file join [file dirname [info script]] crossings.sdc]
 }
+
+# SCAN INPUTS BEHIND LOCKUP LATCHES
+# With the scan enable low no flop captures its scan input, but the timer still times the scan path from
+# a lockup latch of one clock to the next flop of the other, between clocks that have no phase relation
+# here. Those paths keep the crossing bound in this mode and their hold check in the shift mode. Before
+# the chains are stitched there are none, and an empty list would widen the exception to every path.
+set tdc_to_core_scan [crossing_endpoints clk_tdc clk_core SCD]
+if {[llength $tdc_to_core_scan]} {
+  # A bound under one core period, as for the functional crossings.
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_tdc] -to $tdc_to_core_scan
+  # A scan input is never captured in this mode, so it has no hold requirement here.
+  set_false_path -hold -from [get_clocks clk_tdc] -to $tdc_to_core_scan
+}
+set core_to_tdc_scan [crossing_endpoints clk_core clk_tdc SCD]
+if {[llength $core_to_tdc_scan]} {
+  # A bound under one core period, as for the functional crossings.
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_tdc_scan
+  # A scan input is never captured in this mode, so it has no hold requirement here.
+  set_false_path -hold -from [get_clocks clk_core] -to $core_to_tdc_scan
+}

@@ -65,8 +65,9 @@ set_max_delay 20.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # CONVERTER CROSSINGS
-# The synchronizers' functional inputs see the same paths between the test clocks. With the scan enable
-# high their flops take the scan input, so the bounds and hold exceptions of the functional mode apply.
+# The functional inputs of the synchronizers and C0 registers keep the functional mode's bounds, though
+# with the scan enable high their flops take the scan input. A scan input behind a lockup latch is not
+# excepted, so every shift path between the test clocks keeps its hold check.
 # The flow reads a copy of this file from its results folder, so it names the constraints folder.
 if {[info exists ::env(NARWHAL_CONSTRAINTS)]} {
   source [file join $::env(NARWHAL_CONSTRAINTS) crossings.sdc]

@@ -5,8 +5,8 @@ narwhal_hst,cell_area_um2,1.21015e+06
 narwhal_hst,core_area_um2,3.85195e+06
 narwhal_hst,die_area_um2,3.87273e+06
 narwhal_hst,die_aspect,1.4
-narwhal_hst,excepted_endpoints,15038
-narwhal_hst,exceptions,12
+narwhal_hst,excepted_endpoints,15010
+narwhal_hst,exceptions,16
 narwhal_hst,hold_slack_ns,0.017142
 narwhal_hst,max_delays_ns,33
 narwhal_hst,period_ns,8.333
