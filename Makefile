@@ -9,7 +9,9 @@ NUM_CORES ?= 6
 ORFS_VARIANT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(NUM_CORES) RTL_DIR=$(abspath $(RTL_DIR)) FLOW_VARIANT=
 # Stages rerun when the content of their inputs changes (scripts/stage_stamps.py), not their dates.
-ORFS = python3 scripts/stage_stamps.py $(RESULTS) && $(ORFS_VARIANT)$(FLOW_VARIANT)
+ORFS = python3 scripts/stage_stamps.py $(STAMPS_DRY_RUN) $(RESULTS) && $(ORFS_VARIANT)$(FLOW_VARIANT)
+# Under make -n the recipe lines that call make still run, so the stamps then only report.
+STAMPS_DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(FLOW_VARIANT)
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
 
@@ -57,23 +59,40 @@ scan-shift:
 # ECO
 # The last violations are repaired on the base variant's routed database, with the parasitics that
 # sign-off extracts from that layout, and routed again as the variant eco, which sign-off judges.
+RESULTS_ROOT = $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst
+LOGS_ROOT = $(FLOW_BUILD)/logs/ihp-sg13g2/narwhal_hst
 ECO_SPEF = slow $(abspath build/signoff/pre_$(1))/parasitics/slow_1p08V_125C.spef \
 	fast $(abspath build/signoff/pre_$(1))/parasitics/fast_1p32V_m40C.spef
-.PHONY: base eco eco2
+.PHONY: base eco eco2 FORCE
+FORCE:
+
 base:
 	$(ORFS) finish
 
-# The round is rebuilt when the routed database it starts from or the ECO scripts change. It does not
-# follow the earlier GDS, which ORFS merges again on every call (its check-klayout prerequisite is phony).
+# The base's route and final database are as new as the flow's own rules leave them. Asking for its
+# final report, not its GDS, keeps ORFS from merging the GDS again (its check-klayout is phony).
+$(RESULTS_ROOT)/base/5_route.odb $(RESULTS_ROOT)/base/6_final.odb &: FORCE
+	python3 scripts/stage_stamps.py $(STAMPS_DRY_RUN) $(RESULTS_ROOT)/base && \
+		$(ORFS_VARIANT)base $(abspath $(LOGS_ROOT))/base/6_report.log
+
+# The ECO scripts and what they read, stamped by content, since the flow's stamps give the constraints
+# one old date.
+ECO_INPUTS = flow/eco.tcl flow/eco_antennas.tcl flow/parasitics.tcl flow/clock_sinks.tcl flow/skew_schedule.csv \
+	flow/fastroute.tcl constraints/func.sdc constraints/crossings.sdc
+$(RESULTS_ROOT)/%/eco_inputs.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum $(ECO_INPUTS) >$@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A round is rebuilt when the routed database it starts from, the final database that sign-off extracts,
+# or the content of the ECO's inputs change. It does not follow the earlier GDS.
 define eco_round
-$(2): $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/6_final.gds
-$(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/5_route.odb: | $(1)
-$(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/6_final.gds: $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/5_route.odb \
-		flow/eco.tcl flow/eco_antennas.tcl flow/parasitics.tcl | $(1)
+$(2): $(RESULTS_ROOT)/$(2)/6_final.gds
+$(RESULTS_ROOT)/$(2)/6_final.gds $(RESULTS_ROOT)/$(2)/5_route.odb $(RESULTS_ROOT)/$(2)/6_final.odb &: \
+		$(RESULTS_ROOT)/$(1)/5_route.odb $(RESULTS_ROOT)/$(1)/6_final.odb $(RESULTS_ROOT)/$(2)/eco_inputs.sha256
 	signoff run signoff/narwhal_hst.toml -D variant=$(1) --only parasitics -j $(NUM_CORES) --out build/signoff/pre_$(2)
-	mkdir -p $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)
-	cp $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/5_route.odb $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/5_3_base.odb
-	cp $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(1)/5_route.sdc $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(2)/5_3_base.sdc
+	cp $(RESULTS_ROOT)/$(1)/5_route.odb $(RESULTS_ROOT)/$(2)/5_3_base.odb
+	cp $(RESULTS_ROOT)/$(1)/5_route.sdc $(RESULTS_ROOT)/$(2)/5_3_base.sdc
 	$(ORFS_VARIANT)$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SPEF="$(call ECO_SPEF,$(2))"
 	$(ORFS_VARIANT)$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_antennas.tcl RUN_LOG_NAME_STEM=5_eco_antennas
 	$(ORFS_VARIANT)$(2) do-finish do-gds
@@ -120,7 +139,7 @@ C_UNIT_typ = 1
 C_UNIT_fast = 0.88
 VIEWS_FILES = $(addprefix $(VIEWS)/,narwhal_hst.gds narwhal_hst.lef narwhal_hst.v narwhal_hst_physical.v \
 	$(foreach corner,$(VIEWS_CORNERS),narwhal_hst_$(corner).spef narwhal_hst_$(corner).lib) \
-	func.sdc shift.sdc crossings.sdc skew_schedule.csv scan_chains.csv scan_order.csv)
+	crossings.sdc $(VIEWS_HANDOFF) skew_schedule.csv scan_chains.csv scan_order.csv)
 
 .PHONY: views views-build views-refresh views-check
 views: $(VIEWS_VARIANT)
@@ -160,6 +179,22 @@ $(VIEWS)/narwhal_hst_%.lib: $(VIEWS)/narwhal_hst_%.spef constraints/func.sdc con
 $(VIEWS)/%.sdc: constraints/%.sdc | $(VIEWS)/work
 	cp $< $@
 
+# Hand-off constraints, one file per mode and corner, name the register clock pin that at_mean_arrival
+# chose on this layout at that corner, and read only crossings.sdc beside them.
+VIEWS_LAYOUT_NAME ?= run r11 after ECO round 1
+VIEWS_HANDOFF = $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner).sdc))
+HANDOFF_SDC = VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS)/narwhal_hst_$*.spef VIEWS_SDC=$(word 2,$^) \
+	VIEWS_LAYOUT_NAME="$(VIEWS_LAYOUT_NAME)" VIEWS_HANDOFF_SDC=$@ $(VIEWS_OPENROAD) scripts/views_handoff_sdc.tcl \
+	>$(VIEWS)/work/handoff_$(@F:.sdc=).log 2>&1 || (tail $(VIEWS)/work/handoff_$(@F:.sdc=).log; exit 1)
+
+$(VIEWS)/func_%.sdc: $(VIEWS)/narwhal_hst_%.spef constraints/func.sdc $(VIEWS)/crossings.sdc $(VIEWS_ODB) \
+		scripts/views_handoff_sdc.tcl scripts/views_corner.tcl
+	$(HANDOFF_SDC)
+
+$(VIEWS)/shift_%.sdc: $(VIEWS)/narwhal_hst_%.spef constraints/shift.sdc $(VIEWS)/crossings.sdc $(VIEWS_ODB) \
+		scripts/views_handoff_sdc.tcl scripts/views_corner.tcl
+	$(HANDOFF_SDC)
+
 # The clock check fails on any miss, but still writes the offsets it measured.
 $(VIEWS)/skew_schedule.csv: $(VIEWS)/narwhal_hst_slow.spef flow/skew_schedule.csv scripts/clock_check.tcl
 	rm -f $@
@@ -194,16 +229,35 @@ views-check:
 	! $(CHECK_LIBERTY) --lib tests/cases/liberty_slow_with_fast_arcs.lib >$(VIEWS)/work/liberty_fast_arcs.log
 	grep -q "^FAIL  clock_to_output" $(VIEWS)/work/liberty_fast_arcs.log
 
+# The hand-off constraints pass at the slow corner in plain sta and fail on each bad input, at the item
+# that the input breaks.
+HANDOFF_CHECK = HANDOFF_ODB=$(VIEWS_ODB) scripts/check_handoff_sdc.sh
+HANDOFF_BAD = $(VIEWS)/work/handoff_bad
+.PHONY: views-sdc-check
+views-sdc-check:
+	$(HANDOFF_CHECK) $(VIEWS)/func_slow.sdc constraints/func.sdc $(VIEWS) $(VIEWS)/work/handoff_check
+	$(HANDOFF_CHECK) $(VIEWS)/shift_slow.sdc constraints/shift.sdc $(VIEWS) $(VIEWS)/work/handoff_check
+	python3 tests/cases/handoff_sdc_bad.py $(VIEWS)/func_slow.sdc $(VIEWS)/func_fast.sdc constraints/crossings.sdc $(HANDOFF_BAD)
+	! $(HANDOFF_CHECK) $(HANDOFF_BAD)/handoff_func_sources_helper.sdc constraints/func.sdc $(VIEWS) \
+		$(VIEWS)/work/handoff_check >$(VIEWS)/work/handoff_sources_helper.log
+	grep -q "^FAIL  source  /opt/signoff/sdc.tcl is outside" $(VIEWS)/work/handoff_sources_helper.log
+	! $(HANDOFF_CHECK) $(HANDOFF_BAD)/handoff_func_wrong_pin.sdc constraints/func.sdc $(VIEWS) \
+		$(VIEWS)/work/handoff_check >$(VIEWS)/work/handoff_wrong_pin.log
+	grep -q "^FAIL  budget  .* clk_core " $(VIEWS)/work/handoff_wrong_pin.log
+
 # SIGN-OFF
 # Rebuilds the block to GDS, runs the sign-off command and the project's own checks.
 SIGNOFF_OUT ?= build/signoff/narwhal_hst
 # Sign-off only reads the layout, so its thread count can differ from the flow's.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 .PHONY: signoff own-checks
-# The own checks run whatever the verdict, and the target then fails if sign-off failed.
+# The own checks run whatever the verdict, and the target then fails if sign-off failed. Sign-off has a
+# line of its own, since make -n runs every line that calls make.
 signoff: views
-	status=0; signoff run signoff/narwhal_hst.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) -v \
-		>build/signoff.log 2>&1 || status=$$?; tail -n 60 build/signoff.log; $(MAKE) own-checks && exit $$status
+	signoff run signoff/narwhal_hst.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) -v >build/signoff.log 2>&1; \
+		echo $$? >build/signoff.status; tail -n 60 build/signoff.log
+	$(MAKE) own-checks
+	exit $$(cat build/signoff.status)
 
 own-checks:
 	scripts/xcheck.sh --self-test
@@ -212,6 +266,7 @@ own-checks:
 	CLOCK_ODB=$(VIEWS_RESULTS)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		openroad -exit -no_init -no_splash -threads 4 scripts/clock_check.tcl
 	$(MAKE) views-check
+	$(MAKE) views-sdc-check
 
 # Every shape of the GDS lies inside the frozen outline; the check must fail on its bad input.
 DIE_SIZE = 2328.48 1663.20

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Reruns flow stages by the content of their inputs, not by file dates.
 
-Usage: stage_stamps.py RESULTS_DIR
+Usage: stage_stamps.py [--dry-run] RESULTS_DIR
 
 Each stage's inputs (source files and its sections of flow/config.mk) are hashed and compared with
 the hashes stored beside the results. Where a stage's hash changed, its results and all later ones
 are removed, so that ORFS rebuilds from there. Every input then gets one fixed old date, so that ORFS's
-own date rules never rerun a stage whose inputs only were touched.
+own date rules never rerun a stage whose inputs only were touched. With --dry-run (make -n) the
+stages whose inputs changed are only named.
 """
 import glob
 import hashlib
@@ -44,9 +45,13 @@ def config_sections(path):
 
 
 def main():
-    if len(sys.argv) != 2:
+    arguments = sys.argv[1:]
+    dry_run = "--dry-run" in arguments
+    if dry_run:
+        arguments.remove("--dry-run")
+    if len(arguments) != 1:
         sys.exit(__doc__)
-    results = sys.argv[1]
+    results = arguments[0]
     sections = config_sections(CONFIG)
     stamp_path = os.path.join(results, "stage_stamps.json")
     old = json.load(open(stamp_path)) if os.path.exists(stamp_path) else {}
@@ -72,6 +77,10 @@ def main():
 
     # First changed stage and everything after it
     first = next((i for i, (name, *_) in enumerate(STAGES) if old.get(name, new[name]) != new[name]), None)
+    if first is not None and dry_run:
+        print(f"stage_stamps: {STAGES[first][0]} inputs changed, its results and later ones would be removed")
+    if dry_run:
+        return
     if first is not None:
         for name, _, _, prefixes in STAGES[first:]:
             for prefix in prefixes:
