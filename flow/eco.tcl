@@ -344,7 +344,32 @@ dict for {name limit} $slew_limits {
 # The parasitics are sign-off's own, so the margins need only cover the rerouted nets.
 repair_design_helper
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.08 -verbose
+set hold_margin 0.08
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# HOLD ENDPOINTS LEFT BY REPAIR
+# repair_timing backs out a hold buffer that slows its driver's edge by more than a fifth, and the nets
+# it restores keep placement estimates, on which its last line reads them as met. On r10 it backed out
+# all four of its buffers and left bank 3's coarse B_DIN[3] at +0.017 ns. With sign-off's parasitics
+# read again, each endpoint still under the margin, with setup to spare, gets a delay cell in front.
+estimate_parasitics -placement
+foreach {corner spef} $::env(ECO_SPEF) {
+  read_spef -corner $corner $spef
+}
+set mended 0
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  set pin [get_property $path endpoint]
+  set hold [get_property $path slack]
+  set setup [get_property $pin slack_max]
+  if {[$pin is_top_level_port] || $setup < 1.0} {
+    puts [format "ECO hold: %s at %.3f ns, setup %.3f ns, left as it is" [get_full_name $pin] $hold $setup]
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name hold_mend -net_name hold_mend
+  puts [format "ECO hold: %s at %.3f ns, setup %.3f ns, delay cell in front" [get_full_name $pin] $hold $setup]
+  incr mended
+}
+puts "ECO hold: $mended endpoints mended"
 detailed_placement
 check_placement -verbose
 
