@@ -356,17 +356,21 @@ estimate_parasitics -placement
 foreach {corner spef} $::env(ECO_SPEF) {
   read_spef -corner $corner $spef
 }
-set mended 0
+# The endpoints are listed first, since any later timing query or insertion leaves the paths stale.
+set short {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
-  set pin [get_property $path endpoint]
-  set hold [get_property $path slack]
+  lappend short [get_property $path endpoint] [get_property $path slack]
+}
+set mended 0
+foreach {pin hold} $short {
+  set name [get_full_name $pin]
   set setup [get_property $pin slack_max]
   if {[$pin is_top_level_port] || $setup < 1.0} {
-    puts [format "ECO hold: %s at %.3f ns, setup %.3f ns, left as it is" [get_full_name $pin] $hold $setup]
+    puts [format "ECO hold: %s at %.3f ns, setup %.3f ns, left as it is" $name $hold $setup]
     continue
   }
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name hold_mend -net_name hold_mend
-  puts [format "ECO hold: %s at %.3f ns, setup %.3f ns, delay cell in front" [get_full_name $pin] $hold $setup]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins $pin -buffer_name hold_mend -net_name hold_mend
+  puts [format "ECO hold: %s at %.3f ns, setup %.3f ns, delay cell in front" $name $hold $setup]
   incr mended
 }
 puts "ECO hold: $mended endpoints mended"
