@@ -137,6 +137,9 @@ VIEWS_RCX = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 C_UNIT_slow = 1.12
 C_UNIT_typ = 1
 C_UNIT_fast = 0.88
+# Rule prerequisites are expanded where the rule is read, so the lists come first.
+VIEWS_LAYOUT_NAME ?= run r11 after ECO round 1
+VIEWS_HANDOFF = $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner).sdc))
 VIEWS_FILES = $(addprefix $(VIEWS)/,narwhal_hst.gds narwhal_hst.lef narwhal_hst.v narwhal_hst_physical.v \
 	$(foreach corner,$(VIEWS_CORNERS),narwhal_hst_$(corner).spef narwhal_hst_$(corner).lib) \
 	crossings.sdc $(VIEWS_HANDOFF) skew_schedule.csv scan_chains.csv scan_order.csv)
@@ -181,8 +184,6 @@ $(VIEWS)/%.sdc: constraints/%.sdc | $(VIEWS)/work
 
 # Hand-off constraints, one file per mode and corner, name the register clock pin that at_mean_arrival
 # chose on this layout at that corner, and read only crossings.sdc beside them.
-VIEWS_LAYOUT_NAME ?= run r11 after ECO round 1
-VIEWS_HANDOFF = $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner).sdc))
 HANDOFF_SDC = VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS)/narwhal_hst_$*.spef VIEWS_SDC=$(word 2,$^) \
 	VIEWS_LAYOUT_NAME="$(VIEWS_LAYOUT_NAME)" VIEWS_HANDOFF_SDC=$@ $(VIEWS_OPENROAD) scripts/views_handoff_sdc.tcl \
 	>$(VIEWS)/work/handoff_$(@F:.sdc=).log 2>&1 || (tail $(VIEWS)/work/handoff_$(@F:.sdc=).log; exit 1)
