@@ -189,7 +189,8 @@ dict for {group entries} $groups {
 }
 
 # HOLD BUFFERS AND UTILIZATION
-# Hold repair names its buffers hold<N> inside the module of the pin it repairs.
+# Hold repair names its buffers hold<N> inside the module of the pin it repairs, and the ECO's delay
+# cells in front of the endpoints it leaves are hold_mend<N>.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -203,7 +204,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE"} {
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]} {
+    if {[regexp {^hold(_mend)?[0-9]+$} [lindex [split [$inst getName] /] end]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_count
     }
