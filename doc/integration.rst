@@ -23,14 +23,14 @@ Views
      - ``narwhal_hst.v`` (logic cells), ``narwhal_hst_physical.v`` (with fill, tap and antenna cells and supply pins)
    * - parasitics, one file per corner
      - ``narwhal_hst_slow.spef``, ``narwhal_hst_typ.spef``, ``narwhal_hst_fast.spef``
-   * - constraints
-     - ``func.sdc`` (functional mode), ``shift.sdc`` (scan shift), ``crossings.sdc`` (read by both)
+   * - constraints, one file per mode and corner
+     - ``func_slow.sdc``, ``func_typ.sdc``, ``func_fast.sdc`` (functional mode), ``shift_slow.sdc``, ``shift_typ.sdc``, ``shift_fast.sdc`` (scan shift), ``crossings.sdc`` (read by all six)
    * - skew schedule
      - ``skew_schedule.csv``, with the offset each pin achieved on the routed tree at the slow corner
    * - scan
      - ``scan_chains.csv`` (ports, clocks, lengths, lockup latches), ``scan_order.csv`` (every stage in shift order)
 
-Each timing view is written in a session with only its own corner loaded, from constraints without a driving cell on the clock ports. The views give a late clock-to-output only, so hold at the chip's top level is judged against the clock-to-output of the slow view at best. The SPEF files scale capacitance in their header (``*C_UNIT``), as sign-off's extraction does. The constraints source the timing helpers of the sign-off installation (``at_mean_arrival``), which a top level without it must replace by fixed port latencies.
+Each timing view is written in a session with only its own corner loaded, from constraints without a driving cell on the clock ports. The views give a late clock-to-output only, so hold at the chip's top level is judged against the clock-to-output of the slow view at best. The SPEF files scale capacitance in their header (``*C_UNIT``), as sign-off's extraction does.
 
 Pins
 ----
@@ -124,7 +124,7 @@ Clocks
 
 These are the views' minimum and maximum clock-tree paths (rising edge), without derates and with an undriven clock pin. The mean arrival at the slow corner, with the 5% derate and the assumed buf_8 clock driver, is 1.757 ns (``clk_core``), 1.798 ns (``clk_cfg``) and 1.900 ns (``clk_tdc``), so the three means lie within 0.143 ns of each other.
 
-The skew schedule runs the 16 SRAM clock pins 0.35 ns earlier and the 1,440 zone tracker registers 0.15 ns later than the mean of ``clk_core``. On the current layout (run r10 after its ECO round) the trackers achieve +0.154 ns (worst register 0.042 ns off) and the SRAM pins -0.340 ns (worst pin 0.024 ns off). At the slow corner the earliest ``clk_core`` pin is an SRAM clock pin and the latest a tracker register.
+The skew schedule runs the 16 SRAM clock pins 0.35 ns earlier and the 1,440 zone tracker registers 0.15 ns later than the mean of ``clk_core``. On the current layout (run r11 after its ECO round, with the same tree as r10) the trackers achieve +0.154 ns (worst register 0.042 ns off) and the SRAM pins -0.340 ns (worst pin 0.024 ns off). At the slow corner the earliest ``clk_core`` pin is an SRAM clock pin and the latest a tracker register.
 
 Resets
 ------
@@ -146,9 +146,43 @@ Static IR drop was analysed at 112.3 mW (typical corner, sustained workload), wi
 Constraints
 -----------
 
-Use ``func.sdc`` in the functional mode and ``shift.sdc`` in the scan shift mode. Both read ``crossings.sdc``, which bounds the converter crossings. The port budgets in the table above count from the mean clock arrival at the block's registers in the functional mode. In the shift mode the tester drives ``scan_in`` and samples ``scan_out`` 10 ns from the mean clock arrival, a quarter of the test period.
+The hand-off constraints come in one file per mode and corner, because each port budget counts from one register clock pin of the block, the one nearest the clock's mean arrival at that corner, and that pin differs between corners. Each file names its pins literally, with a comment line that gives the layout they were found on, and reads nothing but ``crossings.sdc`` beside it. Use ``func_CORNER.sdc`` in the functional mode and ``shift_CORNER.sdc`` in the scan shift mode, each with the parasitics of the same corner. The port budgets in the table above count from those pins in the functional mode. In the shift mode the tester drives ``scan_in`` and samples ``scan_out`` 10 ns from the mean clock arrival, a quarter of the test period. The files keep two branches on ``NARWHAL_SCAN_FREE``, a variable of the block's own flow, which must stay unset at the top level.
+
+``make views-sdc-check`` reads ``func_slow.sdc`` and ``shift_slow.sdc`` in plain sta with the views' netlist and slow SPEF. It fails if an endpoint, input or output is left unconstrained (the reset ports pass only because a ``set_max_delay`` bounds them), if a file outside the views folder is read, or if any port budget differs from the one that the project's own constraints give on the same layout.
+
+The exceptions are few, and each has its reason in the SDC. Sign-off counts the endpoints under each exception in each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - reason
+     - ``func``
+     - ``shift``
+   * - ``set_max_delay`` from the reset ports (5 ns in ``func``, 20 ns in ``shift``) and ``set_false_path -hold`` from them
+     - asserted asynchronously, released through a synchronizer (in test mode the ports reach every flop directly)
+     - 9 + 9
+     - 7,102 + 7,102
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` and ``set_false_path -hold`` from ``clk_tdc``
+     - the first stages of the write-pointer, drop-count and flush synchronizers, and the lanes' C0 registers, which read a FIFO entry only after its write pointer has passed a synchronizer
+     - 172 + 172
+     - 168 + 168
+   * - the same from ``clk_core``
+     - the first stages of the read-pointer synchronizers
+     - 20 + 20
+     - 20 + 20
+   * - the same on the scan inputs behind lockup latches, both directions
+     - with the scan enable low these inputs are never captured, but the timer still times them between unrelated clocks
+     - 14 + 14
+     - none
+   * - total
+     -
+     - 430
+     - 14,580
+
+The 15,010 excepted endpoints of 45,726 timed ones are the sum of the two modes. In the shift mode the four flush synchronizers drop out of the crossing set, since ``scan_mode`` cuts their path, and every shift path between the test clocks keeps its hold check, the lockup latches included.
 
 Status
 ------
 
-The block is signed off on the current layout (run r10 after ECO round 1): the whole sign-off run passes both modes at every corner, and nothing is open. The smallest margin is hold at the fast corner, 17 ps into the data input of bank 3's coarse SRAM.
+The block is signed off on run r10 after ECO round 1. The views and figures in these notes come from the release 1.1 candidate, run r11, which adds a delay cell in front of nine SRAM inputs and keeps r10's layout otherwise: its whole sign-off run passes both modes at every corner, built in the working build folder from r10's routed base. Release 1.1 is not tagged until one ``make signoff`` from a clean checkout gives SIGNOFF PASS and the ``--release`` run passes on its output. On r11 the smallest margin is hold at the fast corner, 74 ps into address bit 1 of bank 2's coarse SRAM (r10: 17 ps into data bit 3 of bank 3's coarse SRAM).

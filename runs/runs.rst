@@ -182,3 +182,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 79,053 (sign-off)
      - 1,210,150 (sign-off)
      - ``r10_beat_slices.rst``
+   * - r11 ECO
+     - c4783c0
+     - release 1.1 candidate: r10's routed base (rebuilt byte for byte from a clean checkout), ECO round 1 with the hold step (variant eco_c), whole sign-off run: SIGNOFF PASS
+     - +0.437 (sign-off)
+     - 0 (sign-off)
+     - +0.074 (sign-off)
+     - 0
+     - 0 (router)
+     - 79,062 (sign-off)
+     - 1,210,283 (sign-off)
+     - ``r11_release_candidate.rst``
