@@ -32,7 +32,7 @@ Crossing exceptions in the shift mode
    In the shift mode the 14 scan inputs now keep their hold check, with at least +20.06 ns, since the latches pass the data half a test period after the launching edge. The functional mode still times them, though the scan enable is held low: without an exception they missed setup by up to 1.757 ns between the unrelated functional clocks. ``func.sdc`` therefore bounds them as a crossing of their own (8 ns, no hold), which the flow also reads, so the flow's exceptions equal r10's in effect. Before the chains are stitched that set is empty, and the exception is then left out, since an empty ``-to`` list would widen it to every path from the clock. Sign-off counts 16 exceptions and 15,010 excepted endpoints of 45,726 (r10: 12 and 15,038). The integration notes give the count of each exception in each mode.
 
 Hand-off constraints that stand alone
-   ``make views`` writes ``func_CORNER.sdc`` and ``shift_CORNER.sdc`` for the slow, typical and fast corners (``scripts/views_handoff_sdc.tcl``). Each names, for every port budget, the register clock pin that ``at_mean_arrival`` chose on the layout at that corner, propagates the clocks itself and sources only ``crossings.sdc`` beside it. One file per corner is needed because the pin differs by corner (``clk_core``: ``u_bank1/u_fine/c5_data[1]`` slow, ``u_bank0/u_fine/rd_capture_odd[10]`` typical, ``u_cfg_regs/mask_high[83]`` fast, on r10). On r10 the chosen pins equal the ones in sign-off's own timing reports for every mode and corner, with the same arrivals to 1 fs. ``make views-sdc-check`` reads the slow files in plain sta with the views' netlist and slow SPEF and compares their port budgets with those of the project's constraints, read with the helper on the routed database. It fails on a copy that still sources the helper and on a copy with the fast corner's reference pin.
+   ``make views`` writes ``func_CORNER.sdc`` and ``shift_CORNER.sdc`` for the slow, typical and fast corners (``scripts/views_handoff_sdc.tcl``). Each names, for every port budget, the register clock pin that ``at_mean_arrival`` chose on the layout at that corner, propagates the clocks itself and sources only ``crossings.sdc`` beside it. One file per corner is needed because the pin differs by corner (``clk_core``: ``u_bank1/u_fine/c5_data[1]`` slow, ``u_bank0/u_fine/rd_capture_odd[10]`` typical, ``u_cfg_regs/mask_high[83]`` fast, on r10). On r10 the chosen pins equal the ones in sign-off's own timing reports for every mode and corner, with the same arrivals to 1 fs. ``make views-sdc-check`` reads the slow files in plain sta with the views' netlist and slow SPEF and compares their port budgets with those of the project's constraints, read with the sign-off installation's ``sdc.tcl`` on the routed database. It fails on a copy that still sources that file and on a copy with the fast corner's reference pin.
 
 Makefile dependencies
    The ECO round depended order-only on the phony ``base``, so ``make views`` ran the base's finish stage and its GDS merge each time. The round now depends on the base's ``5_route.odb`` and ``6_final.odb``, which the flow's own rules keep current without merging the GDS again, and on a content stamp of the ECO's scripts and constraints. Sign-off in ``make signoff`` has a line of its own, so ``make -n signoff`` prints it without running it (tried on the r10 build folder), and the stage stamps only report under ``make -n``.
