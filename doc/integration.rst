@@ -124,7 +124,7 @@ Clocks
 
 These are the views' minimum and maximum clock-tree paths (rising edge), without derates and with an undriven clock pin. The mean arrival at the slow corner, with the 5% derate and the assumed buf_8 clock driver, is 1.757 ns (``clk_core``), 1.798 ns (``clk_cfg``) and 1.900 ns (``clk_tdc``), so the three means lie within 0.143 ns of each other.
 
-The skew schedule runs the 16 SRAM clock pins 0.35 ns earlier and the 1,440 zone tracker registers 0.15 ns later than the mean of ``clk_core``. On the current layout (run r11 after its ECO round, with the same tree as r10) the trackers achieve +0.154 ns (worst register 0.042 ns off) and the SRAM pins -0.340 ns (worst pin 0.024 ns off). At the slow corner the earliest ``clk_core`` pin is an SRAM clock pin and the latest a tracker register.
+The skew schedule runs the 16 SRAM clock pins 0.35 ns earlier and the 1,440 zone tracker registers 0.15 ns later than the mean of ``clk_core``. On the release 1.1 layout (run r12, equal to the candidate r11, with the same tree as r10) the trackers achieve +0.154 ns (worst register 0.042 ns off) and the SRAM pins -0.340 ns (worst pin 0.024 ns off). At the slow corner the earliest ``clk_core`` pin is an SRAM clock pin and the latest a tracker register.
 
 Resets
 ------
@@ -185,4 +185,4 @@ The 15,010 excepted endpoints of 45,726 timed ones are the sum of the two modes.
 Status
 ------
 
-The block is signed off on run r10 after ECO round 1. The views and figures in these notes come from the release 1.1 candidate, run r11, which adds a delay cell in front of nine SRAM inputs and keeps r10's layout otherwise: its whole sign-off run passes both modes at every corner, built in the working build folder from r10's routed base. Release 1.1 is not tagged until one ``make signoff`` from a clean checkout gives SIGNOFF PASS and the ``--release`` run passes on its output. On r11 the smallest margin is hold at the fast corner, 74 ps into address bit 1 of bank 2's coarse SRAM (r10: 17 ps into data bit 3 of bank 3's coarse SRAM).
+Release 1.1 is signed off and tagged ``v1.1``. Its layout, run r12, was built by ``make signoff`` from a clean checkout of the tagged commit (stopped once from outside and resumed with the same command), passed sign-off in both modes at every corner and the ``--release`` run, and equals the candidate r11, which adds a delay cell in front of nine SRAM inputs to r10's layout. The views and figures in these notes come from that layout. The smallest margin is hold at the fast corner, 74 ps into address bit 1 of bank 2's coarse SRAM.

@@ -193,3 +193,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 79,062 (sign-off)
      - 1,210,283 (sign-off)
      - ``r11_release_candidate.rst``
+   * - r12
+     - a87528a
+     - release 1.1: make signoff from a clean checkout (stopped once from outside and resumed), SIGNOFF PASS, and SIGNOFF PASS with --release; layout equal to r11
+     - +0.437 (sign-off)
+     - 0 (sign-off)
+     - +0.074 (sign-off)
+     - 0
+     - 0 (router)
+     - 79,062 (sign-off)
+     - 1,210,283 (sign-off)
+     - ``r12_release.rst``

@@ -2,42 +2,39 @@
 
 Narwhal-HST is the partial-histogram engine of an automotive scanning lidar receiver. One block serves the 16 zones of one half of a scan column: four converter lanes deliver 13-bit timestamps (250 ps bins over a 2.048 us shot), every timestamp updates its zone's 256-bin coarse histogram and, inside one of the zone's two fine windows, a 64-bin fine histogram. At frame end the block streams each zone's best coarse bins and its fine windows to the peak-extraction DSP and clears both histograms. It is one flat block on IHP SG13G2 at 120 MHz, with eight two-port SRAMs and three clocks.
 
-![routed layout of the release 1.1 candidate (r11 after its ECO round), cells coloured by unit](runs/r11_eco.png)
+![routed layout of release 1.1 (run r12), cells coloured by unit](runs/r12_release.png)
 
 ## State
 
-**The block is signed off on run r10 after ECO round 1, and release 1.1 is not tagged yet.** Release 1.1 takes that layout with four changes for hand-off: crossing exceptions that leave every shift path between the test clocks its hold check, hand-off constraints that need nothing outside the views, real file dependencies for the ECO and the views, and a delay cell in front of each hold endpoint that the ECO's repair leaves under its margin. Its layout is run r11, the release candidate (`runs/r11_release_candidate.rst`).
+**Release 1.1 is signed off and tagged `v1.1` (commit a87528a).** `make signoff NUM_CORES=6 SIGNOFF_JOBS=8` from a clean checkout of that commit, run r12, ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`, every own check that it runs passed, and it exited with status 0. `signoff run signoff/narwhal_hst.toml --release` on the same output ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`. Both runs saw no lock folder beside the clone, and `signoff lock` at the same commit gave `LOCK PASS`. The run was stopped once from outside during detailed routing of the base and resumed with the same command in the same folder; its routed base, final netlist and DEF equal those of the candidate r11 (`runs/r12_release.rst`). Release 1.1 is r10's layout with four changes for hand-off: crossing exceptions that leave every shift path between the test clocks its hold check, hand-off constraints that need nothing outside the views, real file dependencies for the ECO and the views, and a delay cell in front of each hold endpoint that the ECO's repair leaves under its margin (`runs/r11_release_candidate.rst`). Its views are committed under `views/`.
 
-The candidate's layout, r11 (commit c4783c0: r10's routed base, which a clean checkout rebuilt byte for byte, and the new ECO), passed a whole sign-off run: `SIGNOFF PASS narwhal_hst: 31 passed; not applicable: frozen, levels, faults`, with setup +0.437 ns at the slow corner and hold +0.074 ns at the fast one. `make own-checks` passed on that run's output with the candidate's views, which are now committed under `views/`. That run was made in the working build folder from r10's routed base, not by one `make signoff` from a clean checkout, so it does not make the release.
 
-The release itself, one `make signoff` from a clean checkout of the candidate's commit and a passing `signoff run signoff/narwhal_hst.toml --release` on its output, was started at commit c4783c0 but stopped during its ECO. Its routed base came out byte for byte equal to r10's, but that commit's `views-build` rule left out the hand-off SDCs (fixed in be872d0), so its own checks could not have passed, and it was stopped. The release run is the next step, from the commit that this README describes or a later one. It takes about four and a half hours at 6 threads, of which sign-off's DRC of a new GDS takes about 107 minutes. Only SIGNOFF PASS from that run and a passing `--release` run make release 1.1, tagged `v1.1`.
+Release 1.0 is tagged `v1.0` (commit 4c8ab57, run r06 after ECO round 1) and is not signed off.
 
-CI (`.ci/run`, which calls `make ci`) passed all eight steps in a fresh clone with an empty HOME and 4 threads at commit c4783c0 (21 minutes) and again at be872d0 (29 minutes beside other runs).
-
-Release 1.0 is tagged `v1.0` (commit 4c8ab57, run r06 after ECO round 1) and is not signed off: its release run ended in SIGNOFF FAIL with slack, clocks and electrical failing (`runs/r06_closure_base.rst`).
+CI (`.ci/run`, which calls `make ci`) passed all eight steps in a fresh clone with an empty HOME and 4 threads at commit c4783c0 (21 minutes) and at be872d0 (29 minutes beside other runs).
 
 ## Targets and results
 
-Figures from sign-off's whole runs on r10 after ECO round 1 (signed off) and on r11 (the release 1.1 candidate), and from `scripts/clock_check.tcl` on sign-off's slow parasitics of each layout.
+Figures of release 1.1 from sign-off's run in r12 (commit a87528a) and from `scripts/clock_check.tcl` on sign-off's slow parasitics of that layout.
 
-| target | requirement | r10 after ECO round 1 | r11 | met |
-|---|---|---|---|---|
-| clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV | setup WNS +0.437 ns (slow), hold WNS +0.017 ns (fast) | setup WNS +0.437 ns, hold WNS +0.074 ns; recovery, removal and output hold met, both modes at every corner | yes |
-| throughput | 400 M/s with zones spread | 400 M/s (bench, LANDED register) | same | yes |
-| readout | at most 600 cycles | 544 cycles (bench) | same | yes |
-| cells | about 30,000 placed in the requirements; 66,400 synthesized and about 79,000 placed in the specification, section Budgets | 66,504 synthesized, 79,053 placed | 66,504 synthesized, 79,062 placed | see the specification |
-| outline | 2328.48 x 1663.20 um, 1.4:1 | same outline, 57.1% utilized after routing | same outline, 57.1%; every layer of the GDS inside the die (`make check-gds-extent`) | yes |
-| routing | no overflow, no violation | 0 overflow (25.5% of the resources at global routing), 0 router violations, 0 antenna faults | same; sign-off's routing, antenna, DRC and LVS checks pass | yes |
-| electrical | Liberty's slew, capacitance and fanout at every corner | no pin over at any corner; worst SRAM address slew 0.506 ns against 0.595 | same | yes |
-| insertion delay | at most 2.7 ns | 1.916 / 1.873 / 1.925 ns (core / cfg / tdc) | same | yes |
-| skew per domain | at most 0.8 ns with offsets | 0.548 / 0.215 / 0.045 ns | same | yes |
-| port registers | within 0.3 ns | 0.115 / 0.139 / 0.027 ns | same; sign-off's port skew passes | yes |
-| skew schedule | each offset within 150 ps | SRAM pins -0.340 ns mean, worst 24 ps off; tracker registers +0.154 ns mean, worst 42 ps off | same | yes |
-| means of the three trees | matched | 1.757 / 1.798 / 1.900 ns | same | within 0.143 ns |
-| hold buffers | under 8% of cell area | 528 buffers, 0.71% | 537 buffers and delay cells, 0.72% | yes |
-| power | no limit; typical corner, sustained workload | 112.3 mW | 112.3 mW | |
-| static IR drop | 3% per rail | 0.105% (VSS), 0.093% (VDD) | same | yes |
-| scan | eight chains, every chain shifts | 8 chains of 1,035 or 1,036 flops, each starting and ending on clk_core flops | same; shift simulation passes on sign-off's final netlist | yes |
+| target | requirement | release 1.1 (r12) | met |
+|---|---|---|---|
+| clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV | setup WNS +0.437 ns (slow), hold WNS +0.074 ns (fast); recovery, removal and output hold met, both modes at every corner | yes |
+| throughput | 400 M/s with zones spread | 400 M/s (bench, LANDED register) | yes |
+| readout | at most 600 cycles | 544 cycles (bench) | yes |
+| cells | about 30,000 placed in the requirements; 66,400 synthesized and about 79,000 placed in the specification, section Budgets | 66,504 synthesized, 79,062 placed | see the specification |
+| outline | 2328.48 x 1663.20 um, 1.4:1 | same outline, 57.1% utilized after routing; every layer of the GDS inside the die (`make check-gds-extent`) | yes |
+| routing | no overflow, no violation | 0 overflow (25.5% of the resources at global routing), 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | yes |
+| electrical | Liberty's slew, capacitance and fanout at every corner | no pin over at any corner; worst SRAM address slew 0.506 ns against 0.595 | yes |
+| insertion delay | at most 2.7 ns | 1.916 / 1.873 / 1.925 ns (core / cfg / tdc) | yes |
+| skew per domain | at most 0.8 ns with offsets | 0.548 / 0.215 / 0.045 ns | yes |
+| port registers | within 0.3 ns | 0.115 / 0.139 / 0.027 ns; sign-off's port skew passes | yes |
+| skew schedule | each offset within 150 ps | SRAM pins -0.340 ns mean, worst 24 ps off; tracker registers +0.154 ns mean, worst 42 ps off | yes |
+| means of the three trees | matched | 1.757 / 1.798 / 1.900 ns | within 0.143 ns |
+| hold buffers | under 8% of cell area | 537 buffers and delay cells, 0.72% | yes |
+| power | no limit; typical corner, sustained workload | 112.3 mW | |
+| static IR drop | 3% per rail | 0.105% (VSS), 0.093% (VDD) | yes |
+| scan | eight chains, every chain shifts | 8 chains of 1,035 or 1,036 flops, each starting and ending on clk_core flops; shift simulation passes on sign-off's final netlist | yes |
 
 ## Layout of the repository
 
