@@ -10,6 +10,7 @@
     "rtl/nw_ingress_lane.sv",
     "rtl/nw_bank_queue.sv",
     "rtl/nw_crossbar.sv",
+    "rtl/nw_cand_insert.sv",
     "rtl/nw_cand_zone.sv",
     "rtl/nw_coarse_update.sv",
     "rtl/nw_fine_update.sv",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed twice before RTL, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. Every case below held for the plan as it then stood. The table gives the failing case in short, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named as in the verification notes, and flow runs as in ``runs/``.
+The architecture was reviewed twice before RTL, and the shared candidate insert of release 1.2 once more before its RTL, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. Every case below held for the plan as it then stood. The table gives the failing case in short, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named as in the verification notes, and flow runs as in ``runs/``.
 
 First review
 ------------
@@ -128,3 +128,33 @@ Second review
      - serious
      - A start is held in every busy state; an end that arrives first cancels both and counts a lost frame with an interrupt.
      - bench ``test=registers``
+
+Shared candidate insert
+-----------------------
+
+Release 1.2 replaces the sixteen zone insert units by one a bank. A reviewer with no part in the change, given the requirements and the changed specification, worked the same zone on consecutive and spaced cycles, alternating zones, ties, masked counts, forwarding, a retarget during accumulation, frame end, each reset alone mid-frame, scan, and the tracker offset with its hold paths. Those cases held except the three below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The specification let a bin from outside the list take only the last place. A bin at an equal count and a lower bin index than an entry above the last place then ranked below it, and the list depended on the order of arrival (bin 10 then bin 5, both at 1, gave 10 ahead of 5).
+     - serious
+     - The rule is stated once for every bin: the updated bin goes to the first rank whose entry it beats, and the entries from there down to its old rank move down, with the last place as the old rank of a bin from outside. The insert logic already compared the key at every rank, so the RTL did not change here.
+     - bench runs against the model (``test=random_a``, ``test=random_b``, ``test=masks``); whether they hold this exact tie was not measured
+   * - T2
+     - The shared select creates paths from each zone's list registers to the other three zones' lists, which can never carry data but are timed with the skew between the zones' gates.
+     - minor
+     - Left timed, with the reason in the specification: the four gates hang under one tracker gate, and the loop budget covers their skew. No exception is taken, so no proof is needed.
+     - sign-off setup and hold at every corner on the release 1.2 layout
+   * - T3
+     - The tracker offset gives nothing to the list-to-list loop, which launches and captures on the same late tree, and the plan gave the loop no budget.
+     - minor
+     - The loop has a slow-corner budget in the specification (6.83 ns for select, compare, shift and wire).
+     - placed and routed setup at the slow corner on the list registers, in the release 1.2 run records

@@ -16,13 +16,13 @@ Units
      - function
    * - ``nw_ingress_lane``
      - 4
-     - lane register on ``clk_tdc``, 16-entry asynchronous FIFO of 19-bit entries (timestamp valid, shot marker, zone, time), marker barrier state, offset correction and range check on the read side
+     - lane register on ``clk_tdc``, 16-entry asynchronous FIFO of 19-bit entries (timestamp valid, shot marker, zone, time), each entry on a clock gate of its own, marker barrier state, offset correction and range check on the read side
    * - ``nw_crossbar``
      - 1
      - barrier release, shot token, steering by zone[1:0], room per bank
    * - ``nw_bank_queue``
      - 4
-     - eight entries, up to four writes and one read a cycle, bypassed when empty
+     - eight entries, each on a clock gate of its own, up to four writes and one read a cycle, bypassed when empty
    * - ``nw_bank``
      - 4
      - C2 stage, window-hit test, token hold, two clock gates, and the units below
@@ -32,9 +32,12 @@ Units
    * - ``nw_fine_update``
      - 4
      - 256x32 SRAM, 256 valid bits in flops, same pipeline as the coarse update
+   * - ``nw_cand_insert``
+     - 4
+     - the bank's insert unit: selects the updated zone's list and mask range, inserts the count, drives the next list to the bank's four zones
    * - ``nw_cand_zone``
      - 16
-     - the zone's candidate list sorted in flops, crosstalk mask, two window slots and their retarget
+     - the zone's candidate list in flops, two window slots and their retarget, a clock gate each for the list and the slots
    * - ``nw_readout``
      - 1
      - frame record stream, clear sequencing, coarse read-back
@@ -75,7 +78,13 @@ A timestamp passes six ``clk_core`` stages from its FIFO read to the landing of 
 
 The macros have no read-write conflict handling. A read sampled at the end of a cycle sees only writes sampled before that edge. An update in C4 therefore forwards from the three updates whose reads preceded its own by one, two and three cycles: the C5 write register and two history registers (C6, C7), youngest first, matched on the word address. Every write is a whole 32-bit word made of the forwarded or read word with one 16-bit half incremented, so forwarding on the word is exact and the bit-mask inputs stay at all ones. The fine pipeline forwards the same way. A fine word whose valid bit is clear reads as zero, so the first write to it after a clear writes the other half as zero.
 
-The candidate insert is the count loop. A zone may update every cycle, so the tracker's loop (old list, compare with the new count, shift, new list) closes in one cycle. The list equals the zone's top ``NCAND`` unmasked non-zero bins with ties to the lower bin. Because a count only rises by one, a bin already in the list moves up past the entries it now beats, and a bin outside the list can only replace the last entry.
+The candidate insert is the count loop. A zone may update every cycle, so the loop (old list, compare with the new count, shift, new list) closes in one cycle. A bank lands at most one count a cycle, so each bank has one insert unit for its four zones. In C5 the unit selects the list and the mask range of the count's zone (``c5_zsel``), inserts the count and drives the resulting list to all four zones. Only that zone's list registers take it, on a gated clock that runs in the cycles with a count for the zone and in a clear. An update of the same zone in the next cycle therefore reads the list written at the end of this one, and the loop needs no forwarding. A masked count drives the old list back unchanged, and a clear drives an empty list into all four zones at once.
+
+The list equals the zone's top ``NCAND`` unmasked non-zero bins with ties to the lower bin. The updated bin goes to the first rank whose entry it beats, by a higher count or by an equal count and a lower bin, and the entries from that rank down to the bin's old rank move down one place. A bin from outside the list has the last place as its old rank, so the last entry drops out. Because a count only rises by one, the list does not depend on the order in which counts arrive.
+
+Each zone keeps its own retarget logic, because all four zones of a bank retarget in the cycle in which the bank's token is in C5. The slot registers have a gated clock of their own, which runs only in that cycle and in a clear.
+
+The select joins each zone's list registers to those of the other three zones. These paths carry no data, since a zone's list clock runs only with its own zone selected or in a clear, which drives a constant. They stay timed without an exception, because the four zones' gates hang under one tracker gate and differ by a few tens of picoseconds, which the loop's budget below absorbs.
 
 Shot markers and windows
 ------------------------
@@ -142,7 +151,7 @@ Clocks and skew schedule
      - source pin
    * - ``clk_core``
      - 8.333 ns
-     - most flops, 16 SRAM clock pins, two gates per bank
+     - most flops, 16 SRAM clock pins, two gates per bank with eight zone gates below the tracker gate, a gate per queue entry, one for the shadow copies
      - north edge, centre
    * - ``clk_cfg``
      - 16.666 ns
@@ -153,15 +162,18 @@ Clocks and skew schedule
      - lane registers and FIFO write sides
      - west edge, middle
 
-All three trees aim at one mean insertion delay at the slow corner, which both neighbours balance to, and no sink may exceed 2.7 ns. ``clk_cfg`` is matched to ``clk_core`` because their crossings are timed. Each bank has one clock gate for its pipeline registers and one for its four zone trackers.
+All three trees aim at one mean insertion delay at the slow corner, which both neighbours balance to, and no sink may exceed 2.7 ns. ``clk_cfg`` is matched to ``clk_core`` because their crossings are timed. Each bank has one clock gate for its pipeline registers and one for its four zone trackers. Under the tracker gate each zone has two gates, one for its list and one for its slots.
+
+The kit has no enable flop, so a register written under an enable would hold its value through a mux on every bit and take every clock edge. Groups of such registers are clocked through a gate of their own instead: each lane FIFO entry (64 gates on ``clk_tdc``), each bank queue entry (32), the configuration fields written on ``clk_cfg`` (40, one for each byte field of a lane offset and each mask bound), the core's shadow copies loaded at frame open (one), and each zone's list and slots (32). A gate of registers with a synchronous reset also runs while that reset is asserted. In the shift mode every gate is open through its test input.
 
 The ``clk_core`` tree follows the floorplan, because no routing layer crosses an SRAM column north to south (Metal5, the only layer over the SRAMs, runs east to west):
 
 - A trunk of a root buffer and three branch buffers runs down the centre of the spine.
 - The eight bank clock gates sit in the spine beside their bank channels, so the trunk reaches them without leaving the spine, and each gated tree enters its channel from the open side.
 - The free-running registers are split into regions: the four bank channels, the spine's north and south halves, the west strip and the east strip. Each region has a tap buffer fed from the trunk, and the tree under each tap and each gate stays inside its region. The spine's and the strips' taps sit at their registers' centroid, the channels' taps in the spine beside the channel.
-- Delay cells ahead of the earlier taps and pipeline gates bring the mean of every regional tree to one target, before the skew schedule is applied. The target is the latest regional tree or, where later, the point at which the SRAM branch and the tracker trees reach their offsets by added delay alone.
+- Delay cells ahead of the earlier taps and clock gates bring the mean of every regional tree to one target, before the skew schedule is applied. The target is the latest regional tree or, where later, the point at which the SRAM branch and the tracker trees reach their offsets by added delay alone.
 - A tree buffer that drives more than eight pins gets a twin of its own cell on the same input net, and the two share its loads.
+- A leaf buffer, which drives only clock pins, is sized to its load: a buf_4 where its worst clock pin stays within 0.10 ns of slew at the slow corner, else a buf_8 within the 0.15 ns limit, else the buf_16 of the tree builder.
 
 The skew schedule is a committed table (pin, clock, offset, reason) with two groups:
 
@@ -196,7 +208,7 @@ The outline is 2328.48 x 1663.20 um (3.873 mm2), a 1.4:1 rectangle wider than ta
    * - east strip
      - readout; ``dsp_`` pins on the east edge
 
-Each bank channel holds the bank's update pipelines and its four zone trackers, facing the pins of both of its SRAMs. Readout cells that global placement puts west of the east strip, in the spine or in a channel, are moved into the east strip before the first repair, keeping their order from west to east, except the four beat slices, which stay beside their banks: a readout net from one channel of a column to the other must route round the fine SRAMs, and a select tree split between the spine and the east strip crosses the east column once for each change of side. Each slice selects its bank's bits of a beat beside the bank's data, so that 64 bits a bank cross the die to the readout's stage 3. The read capture flops sit in the first rows below the DOUT pins. SRAMs block Metal1 to Metal4, so no pin lies beside a macro strip, and signals cross a macro only on Metal5. Macro halos are at least 20 um on the pin side.
+Each bank channel holds the bank's update pipelines and its four zone trackers, facing the pins of both of its SRAMs. Readout cells that global placement puts west of the east strip, in the spine or in a channel, are moved into the east strip before the first repair, keeping their order from west to east, except the four beat slices, which stay beside their banks: a readout net from one channel of a column to the other must route round the fine SRAMs, and a select tree split between the spine and the east strip crosses the east column once for each change of side. Each slice selects its bank's bits of a beat beside the bank's data, so that 64 bits a bank cross the die to the readout's stage 3. The read capture flops sit in the first rows below the DOUT pins. SRAMs block Metal1 to Metal4, so no pin lies beside a macro strip, and signals cross a macro only on Metal5. Macro halos are at least 20 um on the pin side. Constant pins share tie cells once global placement has spread the cells: a tie drives at most eight pins of one value, each within 50 um of it, and an SRAM's pins share only with pins on the same side of the same macro, from a tie just outside its keep-out.
 
 The grid has Metal1 followpins, Metal5 straps across the SRAMs to reach their Metal4 supply pins (VDD, VDDARRAY joined to VDD, VSS), and TopMetal1 straps over the whole core as the block's supply pins, with no ring. The IR analysis feeds the grid where the chip's TopMetal2 straps cross TopMetal1, at the pitch given in the integration notes. Static drop is at most 3% per rail.
 
@@ -212,6 +224,8 @@ Budgets
      - about 66,400 synthesized and 79,000 placed at NCAND = 3
    * - SRAM read, slow corner
      - 8.333 - 0.25 uncertainty - 6.70 x 1.05 DOUT - 0.30 capture setup - 0.18 OCV on the unshared clock branches = 0.57 ns for wire, plus at least 0.25 ns from the SRAM offset after its tolerance
+   * - count loop, slow corner
+     - 8.333 - 0.25 uncertainty - 0.75 clock to Q - 0.40 setup - 0.10 OCV on the per-zone gated branches = 6.83 ns for the zone select, the compare, the shift and the wire to the bank's four zones. The list registers launch and capture on the same late tree, so the tracker offset gives this path nothing, and it helps only the paths from the C5 registers
    * - SRAM input hold
      - worst at the slow corner (about 1.05 ns on address, data and mask), about one delay cell per pin
    * - throughput
@@ -229,3 +243,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 1503f83. The bench passes all eleven runs on it, the mutation check catches 28 of 30 and 17 of 20 mutants, and coverage is 99.8% of lines and 98.9% of branches. Any later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, written in its commit. Since the freeze, ``nw_readout`` gained a register stage on its beat path (commit 6a527eb), because the routed run r03 failed setup there by 3.0 ns. Its stage-2 beat select was then split into one slice for each bank (``nw_beat_slice``, commit f60aae1), with function and latency unchanged, because r08's worst setup path (-2.910 ns at sign-off) ran through a select tree that mixed the bits of all four banks, and r09's global routing did not converge with that tree in the east strip.
+
+Release 1.2 changed the RTL for area and power, with the bench locked and the function unchanged (run r13 sized each change before it was built):
+
+- Each bank has one candidate insert unit (``nw_cand_insert``) in place of one in each of its four zone trackers, since a bank lands at most one count a cycle. The change went through a design review before its RTL (the review table's last section).
+- The zone lists and slots, the lane FIFO entries, the bank queue entries, the configuration fields on ``clk_cfg`` and the core's shadow copies are clocked through gates of their own instead of holding their value through a mux on every bit.
+
+The synthesized netlist fell from 66,504 to 55,207 cells with the flow's settings. The locked bench passes all eleven runs on the new RTL, coverage is 99.8% of lines and 98.8% of branches, and the mutation check catches 28 of 30 and 18 of 20 mutants.

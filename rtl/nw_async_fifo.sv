@@ -6,6 +6,7 @@ module nw_async_fifo #(
   // WRITE SIDE
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             scan_en,   // opens the entry gates in shift
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -20,7 +21,7 @@ module nw_async_fifo #(
 
   localparam int ADDR = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
 
   logic [ADDR:0] wr_bin;
   logic [ADDR:0] wr_gray;
@@ -89,10 +90,25 @@ module nw_async_fifo #(
 
   // ENTRY ARRAY
   // The array has no reset, so a write-side reset alone cannot change an entry
-  // that the read side may still pop before its own flush arrives.
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      entry[wr_bin[ADDR-1:0]] <= wr_data;
+  // that the read side may still pop before its own flush arrives. Each entry
+  // has a clock gate that runs only on its own write. The array is packed,
+  // because synthesis reads an unpacked array written on one gated clock per
+  // entry as a memory that it cannot map.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = write && wr_bin[ADDR-1:0] == ADDR'(i);
+
+    nw_clock_gate u_gate (
+      .clk     (wr_clk),
+      .enable  (entry_write),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= wr_data;
     end
   end
 

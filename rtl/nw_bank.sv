@@ -1,4 +1,4 @@
-// One histogram bank: C2 stage, token hold, update pipelines and four zone trackers
+// One histogram bank: C2 stage, token hold, update pipelines, candidate insert and four zone trackers
 module nw_bank #(
   parameter int BANK = 0,
   parameter int NCAND = 4
@@ -201,24 +201,38 @@ module nw_bank #(
     .active         (fine_active)
   );
 
+  // CANDIDATE INSERT
+  // The select reads all four lists, but outside a clear only the count's zone clocks its list, so
+  // the paths from the other three lists carry no data. They stay timed, since the four list gates
+  // hang under one tracker gate.
+  logic [NCAND-1:0][7:0]  next_bin;
+  logic [NCAND-1:0][15:0] next_count;
+  logic [3:0]             list_load;
+
+  nw_cand_insert #(.NCAND(NCAND)) u_insert (
+    .insert       (c5_valid),
+    .insert_zone  (c5_zsel),
+    .insert_bin   (c5_bin),
+    .insert_count (c5_count),
+    .clear        (state_clear),
+    .mask_en      (mask_en),
+    .mask_low     (mask_low),
+    .mask_high    (mask_high),
+    .cand_bin     (cand_bin),
+    .cand_count   (cand_count),
+    .next_bin     (next_bin),
+    .next_count   (next_count),
+    .list_load    (list_load)
+  );
+
   // ZONE TRACKERS
-  logic [3:0] insert;
-
-  always_comb begin
-    for (int z = 0; z < 4; z++) begin
-      insert[z] = c5_valid && (c5_zsel == z[1:0]);
-    end
-  end
-
   nw_cand_zone #(.NCAND(NCAND)) u_zone0 (
     .clk            (track_clk),
     .rst_n          (rst_n),
-    .insert         (insert[0]),
-    .insert_bin     (c5_bin),
-    .insert_count   (c5_count),
-    .mask_en        (mask_en[0]),
-    .mask_low       (mask_low[0]),
-    .mask_high      (mask_high[0]),
+    .scan_en        (scan_en),
+    .list_load      (list_load[0]),
+    .next_bin       (next_bin),
+    .next_count     (next_count),
     .retarget       (c5_token),
     .clear          (state_clear),
     .cand_bin       (cand_bin[0]),
@@ -233,12 +247,10 @@ module nw_bank #(
   nw_cand_zone #(.NCAND(NCAND)) u_zone1 (
     .clk            (track_clk),
     .rst_n          (rst_n),
-    .insert         (insert[1]),
-    .insert_bin     (c5_bin),
-    .insert_count   (c5_count),
-    .mask_en        (mask_en[1]),
-    .mask_low       (mask_low[1]),
-    .mask_high      (mask_high[1]),
+    .scan_en        (scan_en),
+    .list_load      (list_load[1]),
+    .next_bin       (next_bin),
+    .next_count     (next_count),
     .retarget       (c5_token),
     .clear          (state_clear),
     .cand_bin       (cand_bin[1]),
@@ -253,12 +265,10 @@ module nw_bank #(
   nw_cand_zone #(.NCAND(NCAND)) u_zone2 (
     .clk            (track_clk),
     .rst_n          (rst_n),
-    .insert         (insert[2]),
-    .insert_bin     (c5_bin),
-    .insert_count   (c5_count),
-    .mask_en        (mask_en[2]),
-    .mask_low       (mask_low[2]),
-    .mask_high      (mask_high[2]),
+    .scan_en        (scan_en),
+    .list_load      (list_load[2]),
+    .next_bin       (next_bin),
+    .next_count     (next_count),
     .retarget       (c5_token),
     .clear          (state_clear),
     .cand_bin       (cand_bin[2]),
@@ -273,12 +283,10 @@ module nw_bank #(
   nw_cand_zone #(.NCAND(NCAND)) u_zone3 (
     .clk            (track_clk),
     .rst_n          (rst_n),
-    .insert         (insert[3]),
-    .insert_bin     (c5_bin),
-    .insert_count   (c5_count),
-    .mask_en        (mask_en[3]),
-    .mask_low       (mask_low[3]),
-    .mask_high      (mask_high[3]),
+    .scan_en        (scan_en),
+    .list_load      (list_load[3]),
+    .next_bin       (next_bin),
+    .next_count     (next_count),
     .retarget       (c5_token),
     .clear          (state_clear),
     .cand_bin       (cand_bin[3]),
@@ -299,6 +307,8 @@ module nw_bank #(
     if (rst_n) begin
       c2_held_behind_token: assert (!(c2_issue && token_in_flight));
       one_token_in_flight: assert (!(c3_token && c4_token) && !(c3_token && c5_token) && !(c4_token && c5_token));
+      list_load_own_zone: assert (state_clear || ((list_load & ~({3'b000, c5_valid} << c5_zsel)) == 4'b0000));
+      one_list_load: assert (state_clear || $onehot0(list_load));
     end
   end
 

@@ -2,6 +2,7 @@
 module nw_bank_queue (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       wr_valid,
   input  logic [3:0][15:0] wr_entry,   // {token, zsel[1:0], time[12:0]}
   output logic             out_valid,
@@ -39,13 +40,16 @@ module nw_bank_queue (
 
   // ENTRY WRITE AND STORAGE
   // Slot j lands at tail + rank - bypass; both cases are decoded and the
-  // late out_ready picks one.
+  // late out_ready picks one. Each entry has a clock gate that runs on its
+  // own write.
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic [2:0]  distance;
     logic [3:0]  hit_plain;
     logic [3:0]  hit_bypass;
     logic [3:0]  hit;
     logic [15:0] data;
+    logic        entry_write;
+    logic        entry_clk;
 
     assign distance = 3'(i) - tail;
 
@@ -57,10 +61,19 @@ module nw_bank_queue (
     assign hit = bypass ? hit_bypass : hit_plain;
     assign data = ({16{hit[0]}} & wr_entry[0]) | ({16{hit[1]}} & wr_entry[1]) | ({16{hit[2]}} & wr_entry[2]) | ({16{hit[3]}} & wr_entry[3]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign entry_write = |hit;
+
+    nw_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_write),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry[i] <= '0;
-      end else if (|hit) begin
+      end else begin
         entry[i] <= data;
       end
     end

@@ -1,15 +1,13 @@
-// Candidate list, crosstalk mask and fine-window slots of one zone
+// Candidate list registers, fine-window slots and their retarget for one zone
 module nw_cand_zone #(
   parameter int NCAND = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   insert,
-  input  logic [7:0]             insert_bin,
-  input  logic [15:0]            insert_count,
-  input  logic                   mask_en,
-  input  logic [7:0]             mask_low,
-  input  logic [7:0]             mask_high,
+  input  logic                   scan_en,
+  input  logic                   list_load,
+  input  logic [NCAND-1:0][7:0]  next_bin,
+  input  logic [NCAND-1:0][15:0] next_count,
   input  logic                   retarget,
   input  logic                   clear,
   output logic [NCAND-1:0][7:0]  cand_bin,
@@ -30,73 +28,36 @@ module nw_cand_zone #(
     return (wide_a == wide_b) || (wide_a + 9'd1 == wide_b) || (wide_b + 9'd1 == wide_a);
   endfunction
 
-  // MASK CHECK
-  logic masked;
-  logic accept;
+  // CLOCK GATES
+  logic list_clk;
+  logic slot_clk;
+  logic slot_load;
 
-  assign masked = mask_en && (insert_bin >= mask_low) && (insert_bin <= mask_high);
-  assign accept = insert && !masked;
+  assign slot_load = retarget || clear;
 
-  // INSERT POSITION
-  // The rank key is the count, then the lower bin. The list is sorted by key, so the ranks that
-  // stay above the new entry form a prefix.
-  logic [NCAND-1:0] holds_bin;
-  logic [NCAND-1:0] stays_above;
-  logic [NCAND-1:0] left_above;     // the bin's old place is above this rank
-  logic [NCAND-1:0] takes_new;
-  logic [NCAND-1:0] shifts_down;
+  nw_clock_gate u_list_gate (
+    .clk     (clk),
+    .enable  (list_load),
+    .scan_en (scan_en),
+    .gclk    (list_clk)
+  );
 
-  always_comb begin
-    for (int k = 0; k < NCAND; k++) begin
-      holds_bin[k] = (cand_count[k] != 16'd0) && (cand_bin[k] == insert_bin);
-      stays_above[k] = {cand_count[k], ~cand_bin[k]} > {insert_count, ~insert_bin};
-    end
-  end
+  nw_clock_gate u_slot_gate (
+    .clk     (clk),
+    .enable  (slot_load),
+    .scan_en (scan_en),
+    .gclk    (slot_clk)
+  );
 
-  always_comb begin
-    left_above[0] = 1'b0;
-    takes_new[0] = !stays_above[0];
-    shifts_down[0] = 1'b0;
-    for (int k = 1; k < NCAND; k++) begin
-      left_above[k] = left_above[k-1] || holds_bin[k-1];
-      takes_new[k] = !stays_above[k] && stays_above[k-1];
-      shifts_down[k] = !stays_above[k] && !stays_above[k-1] && !left_above[k];
-    end
-  end
-
-  // NEXT LIST
-  logic [NCAND-1:0][7:0]  next_bin;
-  logic [NCAND-1:0][15:0] next_count;
-
-  always_comb begin
-    next_bin[0] = takes_new[0] ? insert_bin : cand_bin[0];
-    next_count[0] = takes_new[0] ? insert_count : cand_count[0];
-    for (int k = 1; k < NCAND; k++) begin
-      if (takes_new[k]) begin
-        next_bin[k] = insert_bin;
-        next_count[k] = insert_count;
-      end
-      else if (shifts_down[k]) begin
-        next_bin[k] = cand_bin[k-1];
-        next_count[k] = cand_count[k-1];
-      end
-      else begin
-        next_bin[k] = cand_bin[k];
-        next_count[k] = cand_count[k];
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  // LIST REGISTERS
+  // The bank's insert unit drives the next list, also an empty one in a clear, and this zone's list
+  // clock runs only in the cycles that load it.
+  always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_bin <= '0;
       cand_count <= '0;
     end
-    else if (clear) begin
-      cand_bin <= '0;
-      cand_count <= '0;
-    end
-    else if (accept) begin
+    else begin
       cand_bin <= next_bin;
       cand_count <= next_count;
     end
@@ -211,7 +172,7 @@ module nw_cand_zone #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_en <= 2'b00;
       slot_base <= {8'd255, 8'd255};
@@ -220,7 +181,7 @@ module nw_cand_zone #(
       slot_en <= 2'b00;
       slot_base <= {8'd255, 8'd255};
     end
-    else if (retarget) begin
+    else begin
       slot_en <= next_slot_en;
       slot_base <= next_slot_base;
     end

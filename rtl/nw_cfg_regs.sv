@@ -4,6 +4,7 @@ module nw_cfg_regs #(
 ) (
   input  logic                  clk_cfg,
   input  logic                  rst_cfg_n,
+  input  logic                  scan_en,
 
   input  logic                  cfg_awvalid,
   output logic                  cfg_awready,
@@ -114,6 +115,8 @@ module nw_cfg_regs #(
   logic [15:0]      rb_count_hold;
   logic [2:0]       status_state;
   logic             status_held;
+  logic             shadow_enable;
+  logic             shadow_clk;
 
   logic [2:0]       landed_inc;
   logic [2:0]       drop_idle_inc;
@@ -192,37 +195,98 @@ module nw_cfg_regs #(
   end
 
   // CONFIGURATION REGISTERS
+  // Each field under a byte strobe has a clock gate that runs on a write of
+  // its word with that strobe. The reset is synchronous, so it opens every
+  // gate as well.
   for (genvar n = 0; n < 4; n++) begin : g_offset
-    always_ff @(posedge clk_cfg) begin
+    logic word_write;
+    logic low_enable;
+    logic high_enable;
+    logic low_clk;
+    logic high_clk;
+
+    assign word_write = write_fire && aw_word == WORD_LANE_OFFSET + 10'(n);
+    assign low_enable = !rst_cfg_n || (word_write && w_strb[0]);
+    assign high_enable = !rst_cfg_n || (word_write && w_strb[1]);
+
+    nw_clock_gate u_low_gate (
+      .clk     (clk_cfg),
+      .enable  (low_enable),
+      .scan_en (scan_en),
+      .gclk    (low_clk)
+    );
+
+    nw_clock_gate u_high_gate (
+      .clk     (clk_cfg),
+      .enable  (high_enable),
+      .scan_en (scan_en),
+      .gclk    (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
       if (!rst_cfg_n) begin
-        offset_reg[n] <= 14'd0;
-      end else if (write_fire && aw_word == WORD_LANE_OFFSET + 10'(n)) begin
-        if (w_strb[0]) begin
-          offset_reg[n][7:0] <= w_data[7:0];
-        end
-        if (w_strb[1]) begin
-          offset_reg[n][13:8] <= w_data[13:8];
-        end
+        offset_reg[n][7:0] <= 8'd0;
+      end else begin
+        offset_reg[n][7:0] <= w_data[7:0];
+      end
+    end
+
+    always_ff @(posedge high_clk) begin
+      if (!rst_cfg_n) begin
+        offset_reg[n][13:8] <= 6'd0;
+      end else begin
+        offset_reg[n][13:8] <= w_data[13:8];
       end
     end
   end
 
   for (genvar z = 0; z < 16; z++) begin : g_mask
-    always_ff @(posedge clk_cfg) begin
+    logic word_write;
+    logic low_enable;
+    logic high_enable;
+    logic low_clk;
+    logic high_clk;
+
+    assign word_write = write_fire && aw_word == WORD_MASK + 10'(z);
+    assign low_enable = !rst_cfg_n || (word_write && w_strb[0]);
+    assign high_enable = !rst_cfg_n || (word_write && w_strb[1]);
+
+    nw_clock_gate u_low_gate (
+      .clk     (clk_cfg),
+      .enable  (low_enable),
+      .scan_en (scan_en),
+      .gclk    (low_clk)
+    );
+
+    nw_clock_gate u_high_gate (
+      .clk     (clk_cfg),
+      .enable  (high_enable),
+      .scan_en (scan_en),
+      .gclk    (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
       if (!rst_cfg_n) begin
         mask_low_reg[z] <= 8'd0;
+      end else begin
+        mask_low_reg[z] <= w_data[7:0];
+      end
+    end
+
+    always_ff @(posedge high_clk) begin
+      if (!rst_cfg_n) begin
         mask_high_reg[z] <= 8'd0;
+      end else begin
+        mask_high_reg[z] <= w_data[15:8];
+      end
+    end
+
+    // Enable bit
+    always_ff @(posedge clk_cfg) begin
+      if (!rst_cfg_n) begin
         mask_en_reg[z] <= 1'b0;
-      end else if (write_fire && aw_word == WORD_MASK + 10'(z)) begin
-        if (w_strb[0]) begin
-          mask_low_reg[z] <= w_data[7:0];
-        end
-        if (w_strb[1]) begin
-          mask_high_reg[z] <= w_data[15:8];
-        end
-        if (w_strb[2]) begin
-          mask_en_reg[z] <= w_data[16];
-        end
+      end else if (word_write && w_strb[2]) begin
+        mask_en_reg[z] <= w_data[16];
       end
     end
   end
@@ -377,13 +441,23 @@ module nw_cfg_regs #(
   end
 
   // SHADOW CONFIGURATION
-  always_ff @(posedge clk_core) begin
+  // The gate runs at frame open and, since the reset is synchronous, in reset.
+  assign shadow_enable = !rst_core_n || open_pulse;
+
+  nw_clock_gate u_shadow_gate (
+    .clk     (clk_core),
+    .enable  (shadow_enable),
+    .scan_en (scan_en),
+    .gclk    (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (!rst_core_n) begin
       lane_offset <= '0;
       mask_en <= 16'd0;
       mask_low <= '0;
       mask_high <= '0;
-    end else if (open_pulse) begin
+    end else begin
       lane_offset <= offset_reg;
       mask_en <= mask_en_reg;
       mask_low <= mask_low_reg;

@@ -2,6 +2,7 @@
 module nw_crossbar (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             frame_open,
   // LANES
   input  logic [3:0]       at_barrier,
@@ -81,6 +82,7 @@ module nw_crossbar (
   nw_bank_queue u_queue0 (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .wr_valid (write_valid[0]),
     .wr_entry (write_entry),
     .out_valid(bank_valid[0]),
@@ -92,6 +94,7 @@ module nw_crossbar (
   nw_bank_queue u_queue1 (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .wr_valid (write_valid[1]),
     .wr_entry (write_entry),
     .out_valid(bank_valid[1]),
@@ -103,6 +106,7 @@ module nw_crossbar (
   nw_bank_queue u_queue2 (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .wr_valid (write_valid[2]),
     .wr_entry (write_entry),
     .out_valid(bank_valid[2]),
@@ -114,6 +118,7 @@ module nw_crossbar (
   nw_bank_queue u_queue3 (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .wr_valid (write_valid[3]),
     .wr_entry (write_entry),
     .out_valid(bank_valid[3]),

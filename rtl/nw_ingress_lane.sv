@@ -5,6 +5,7 @@ module nw_ingress_lane (
   input  logic        tdc_rst_n,        // write-side reset, shared by the four lanes
   input  logic [17:0] lane_in,          // {valid, zone[3:0], time[12:0]}
   input  logic        shot_in,
+  input  logic        scan_en,
   // CORE SIDE (clk_core)
   input  logic        clk_core,
   input  logic        core_rst_n,       // core reset, the crossbar's own
@@ -113,6 +114,7 @@ module nw_ingress_lane (
   ) u_fifo (
     .wr_clk  (clk_tdc),
     .wr_rst_n(tdc_rst_n),
+    .scan_en (scan_en),
     .wr_en   (write_request),
     .wr_data (write_word),
     .wr_full (wr_full),
