@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  if {![regexp {^(u_bank[0-9]+)/} [$inst getName] -> bank]} continue
+  if {![regexp {^(u_bank[0-9]+)/u_(pipe|track)_gate/} [$inst getName] -> bank]} continue
   dict lappend gates $bank $inst
 }
 if {[dict size $gates] != 4} {

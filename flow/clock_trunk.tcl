@@ -107,11 +107,13 @@ insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap buffer $trunk {get_pin
   -buffer_name clock_trunk_root -net_name clock_trunk_root
 
 # TREE NETS
-# The tree builder builds only the listed nets: the taps, the gated nets and the other two clocks.
+# The tree builder builds only the listed nets: the taps, the gated nets and the other two clocks. The
+# names go to it as one plain string, since a list would brace the escaped names of generated blocks
+# and the builder would then find no net by them (CTS-0056).
 set tree_nets [lmap tap $::clock_taps { [[[sta::sta_to_db_inst [get_cells $tap]] getFirstOutput] getNet] getName }]
 foreach gate $gates { lappend tree_nets [[[$gate getFirstOutput] getNet] getName] }
 foreach port {clk_cfg clk_tdc} { lappend tree_nets [[[$block findBTerm $port] getNet] getName] }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -clk_nets $tree_nets]
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -clk_nets [join $tree_nets]]
 utl::report "Clock tree nets: [join $tree_nets {, }]"

@@ -44,8 +44,6 @@ export REMOVE_ABC_BUFFERS = 1
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
-# Chains are stitched by placement once global placement has spread the flops.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -58,6 +56,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Chains are stitched by placement once global placement has spread the flops, and constant pins near
+# each other then share a tie cell (flow/tie_sharing.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 # The bank clock gates move to the spine and the readout leaves the column channels before the first
 # repair, and long nets get repeaters after it.
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl

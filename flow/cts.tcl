@@ -66,6 +66,42 @@ foreach net [$block getNets] {
   utl::report "Clock buffer [$buffer getName] with [llength $loads] loads split into $groups"
 }
 
+# LEAF BUFFERS
+# The tree builder makes every buffer a buf_16. A leaf, a buffer that drives only clock pins of flops,
+# latches and clock gates, becomes a buf_8 where its worst clock-pin slew stays within the limit at the
+# slow corner. buf_4 is not used: where it took the leaves that it could drive within 0.10 ns, beside
+# buf_8 leaves in the same trees, the registers of each tracker tree spread over 0.09 to 0.10 ns instead
+# of 0.03 to 0.04 ns, and the worst tracker offset came within 25 ps of its limit.
+set leaf_cell sg13g2_buf_8
+set leaf_area [get_property [lindex [get_lib_cells $leaf_cell] 0] area]
+estimate_parasitics -placement
+set leaf_cell_counts {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [sta::find_instance [[$driver getInst] getName]]
+  set own_cell [get_property $leaf liberty_cell]
+  if {![get_property $own_cell is_buffer] || [get_property $own_cell area] <= $leaf_area} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin [$iterm getName]]
+    if {[[[$iterm getInst] getMaster] isBlock] || ![get_property [$pin liberty_port] is_clock]} {
+      set loads {}
+      break
+    }
+    lappend loads $pin
+  }
+  if {![llength $loads]} continue
+  replace_cell $leaf $leaf_cell
+  if {[tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]] > $clock_slew_limit} {
+    replace_cell $leaf [get_name $own_cell]
+  }
+  dict incr leaf_cell_counts [get_property $leaf ref_name]
+}
+utl::report "Clock leaves by cell: [join [lmap {cell count} $leaf_cell_counts {format "%s %d" $cell $count}] {, }]"
+
 # SCHEDULE
 set schedule_file [file join [file dirname [info script]] skew_schedule.csv]
 if {[info exists ::env(NARWHAL_SKEW_SCHEDULE)]} { set schedule_file $::env(NARWHAL_SKEW_SCHEDULE) }
@@ -268,20 +304,22 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # REGIONS
-# The trees under the taps and the pipeline clock gates end at different depths. Delay cells ahead of
+# The trees under the taps and the clock gates of clk_core end at different depths. Delay cells ahead of
 # the earlier ones bring every tree's mean to one target. Delay is only ever added, so the target also
 # leaves room for the scheduled groups: the SRAM branch, with three buffers from the port, came 0.085 ns
 # short of its offset when the target was the latest tree alone (r08 trial). The tracker trees are left
-# to the tracker step below.
+# to the tracker step below, and the zone gates hang under them.
 set room 0.03
 set region_roots {}
 foreach tap $::clock_taps {
   set cell [get_cells $tap]
   dict set region_roots $tap [list [input_pin $cell] [clock_sinks [[[sta::sta_to_db_inst $cell] getFirstOutput] getNet]]]
 }
-foreach gate [get_cells -hierarchical */u_pipe_gate/u_cell] {
-  dict set region_roots [get_full_name $gate] [list [get_pins [get_full_name $gate]/CLK] \
-    [clock_sinks [[[sta::sta_to_db_inst $gate] getFirstOutput] getNet]]]
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
+  set clock_pin [get_pins [get_full_name $gate]/CLK]
+  if {[get_name [lindex [get_property $clock_pin clocks] 0]] ne "clk_core"} continue
+  if {[string match */u_track_gate/* [get_full_name $gate]] || [string match */u_zone*/* [get_full_name $gate]]} continue
+  dict set region_roots [get_full_name $gate] [list $clock_pin [clock_sinks [[[sta::sta_to_db_inst $gate] getFirstOutput] getNet]]]
 }
 set region_target [tcl::mathfunc::max {*}[lmap {root entry} $region_roots { late_mean [lindex $entry 1] }]]
 set sram_latest [tcl::mathfunc::max {*}[lmap {macro pins} $macros { late_mean $pins }]]

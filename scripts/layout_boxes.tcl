@@ -13,6 +13,7 @@ set units {
   {u_bank*/u_coarse*} coarse
   {u_bank*/u_zone*} trackers
   {u_bank*/u_track_gate*} trackers
+  {u_bank*/u_insert*} trackers
   {u_bank*/u_fine*} fine
   {u_readout*} readout
   {u_frame_ctrl*} control

@@ -21,7 +21,7 @@ import sys
 STAGES = [
     ("synth", ["rtl/*.sv", "constraints/*.sdc"], ["SOURCES", "SRAM VIEWS", "CORNERS", "SYNTHESIS"], ["1_"]),
     ("floorplan", ["flow/floorplan.tcl", "flow/scan.tcl", "flow/pdn.tcl", "flow/tracks.tcl"], ["FLOORPLAN"], ["2_"]),
-    ("place", ["flow/scan_stitch.tcl", "flow/clock_root.tcl", "flow/channels.tcl", "flow/clock_gates.tcl", "flow/readout_strip.tcl", "flow/resize_pre.tcl", "flow/long_wires.tcl", "flow/fastroute.tcl", "flow/parasitics.tcl"], ["PLACEMENT", "WIRE ESTIMATES", "MARGINS"], ["3_"]),
+    ("place", ["flow/global_place_post.tcl", "flow/scan_stitch.tcl", "flow/tie_sharing.tcl", "flow/clock_root.tcl", "flow/channels.tcl", "flow/clock_gates.tcl", "flow/readout_strip.tcl", "flow/resize_pre.tcl", "flow/long_wires.tcl", "flow/fastroute.tcl", "flow/parasitics.tcl"], ["PLACEMENT", "WIRE ESTIMATES", "MARGINS"], ["3_"]),
     ("cts", ["flow/cts.tcl", "flow/clock_sinks.tcl", "flow/clock_trunk.tcl", "flow/skew_schedule.csv"], ["CLOCK TREE"], ["4_"]),
     ("route", ["flow/route_adjust.tcl"], ["ROUTING AND FILL"], ["5_"]),
     ("finish", [], [], ["6_"]),
