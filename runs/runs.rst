@@ -204,3 +204,36 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 79,062 (sign-off)
      - 1,210,283 (sign-off)
      - ``r12_release.rst``
+   * - r13
+     - 80b4140
+     - sizing of the release 1.2 levers on r11, no new layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r13_sizing.rst``
+   * - r14
+     - 0338e7d
+     - global routing, release 1.2 levers (shared insert, gated groups, buf_8 leaves, shared ties)
+     - +0.48
+     - 0
+     - +0.12
+     - 0
+     - 
+     - 65,914
+     - 1,112,710
+     - ``r14_levers_grt.rst``
+   * - r15
+     - bd185cd
+     - global routing, r14 with the zone gates in the spine (reverted)
+     - +0.40
+     - 0
+     - 
+     - 0
+     - 
+     - 65,885
+     - 1,112,294
+     - ``r14_levers_grt.rst``

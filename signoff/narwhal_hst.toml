@@ -27,6 +27,24 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# RELEASE 1.2 TARGETS
+# Release 1.2 does the work of release 1.1 on the same outline, pins and port budgets with fewer cells
+# and less power. Release 1.1 placed 79,062 cells in 1,210,283 um2; the enabled registers, the sixteen
+# insert units, one tie a constant pin and buf_16 leaves carry most of the excess (run r13).
+[[goal]]
+figure = "placed_cells"
+max = 66000
+
+# Release 1.1: 1,210,283 um2 of standard cells
+[[goal]]
+figure = "cell_area_um2"
+max = 1090000
+
+# Typical corner, sustained workload; release 1.1 drew 112.3 mW, 34.6 of it in the clock tree
+[[goal]]
+figure = "power_mw"
+max = 100
+
 # PORT DRIVERS AND LOADS
 # West and east neighbours abut the block; north signals come from across the die.
 [[timing.port]]

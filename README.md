@@ -8,6 +8,7 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 **Release 1.1 is signed off and tagged `v1.1` (commit a87528a).** `make signoff NUM_CORES=6 SIGNOFF_JOBS=8` from a clean checkout of that commit, run r12, ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`, every own check that it runs passed, and it exited with status 0. `signoff run signoff/narwhal_hst.toml --release` on the same output ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`. Both runs saw no lock folder beside the clone, and `signoff lock` at the same commit gave `LOCK PASS`. The run was stopped once from outside during detailed routing of the base and resumed with the same command in the same folder; its routed base, final netlist and DEF equal those of the candidate r11 (`runs/r12_release.rst`). Release 1.1 is r10's layout with four changes for hand-off: crossing exceptions that leave every shift path between the test clocks its hold check, hand-off constraints that need nothing outside the views, real file dependencies for the ECO and the views, and a delay cell in front of each hold endpoint that the ECO's repair leaves under its margin (`runs/r11_release_candidate.rst`). Its views are committed under `views/`.
 
+**Release 1.2 is in progress and not released.** It is to do the same work with fewer cells and less power on release 1.1's outline, pins and port budgets. Its targets stand in `signoff/narwhal_hst.toml` as goals (at most 66,000 placed cells, 1,090,000 um2 of cells and 100 mW), and all three stay open in `signoff/pending` until a routed release 1.2 layout meets them. The levers were sized on release 1.1 (`runs/r13_sizing.rst`). The RTL of this commit shares one candidate insert unit among each bank's four zones and clocks the enabled register groups through gates, and the flow shares tie cells and sizes the clock leaves. Run r14 took them to global routing: 65,914 cells and 1,112,710 um2 with setup +0.48 ns and no overflow, but the tracker registers came 0.244 ns late against their 0.15 ns offset on the global route's wires (`runs/r14_levers_grt.rst`). This commit's `make signoff` therefore builds the release 1.2 work in progress, which is not signed off; release 1.1 is built from its tag. The locked bench passes on the release 1.2 RTL, and CI passed all eight steps at its commit a8d9ab0 (fresh clone, empty HOME, 4 threads, 20 minutes) and at b44e394, the merged head before this sentence (8 threads, 16 minutes).
 
 Release 1.0 is tagged `v1.0` (commit 4c8ab57, run r06 after ECO round 1) and is not signed off.
 
@@ -15,26 +16,29 @@ CI (`.ci/run`, which calls `make ci`) passed all eight steps in a fresh clone wi
 
 ## Targets and results
 
-Figures of release 1.1 from sign-off's run in r12 (commit a87528a) and from `scripts/clock_check.tcl` on sign-off's slow parasitics of that layout.
+Figures of release 1.1 from sign-off's run in r12 (commit a87528a) and from `scripts/clock_check.tcl` on sign-off's slow parasitics of that layout. The last column gives release 1.2's work in progress at global routing (run r14, commit 0338e7d), on the flow's own estimates and the clock check's global-route wires; it is not signed off.
 
-| target | requirement | release 1.1 (r12) | met |
-|---|---|---|---|
-| clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV | setup WNS +0.437 ns (slow), hold WNS +0.074 ns (fast); recovery, removal and output hold met, both modes at every corner | yes |
-| throughput | 400 M/s with zones spread | 400 M/s (bench, LANDED register) | yes |
-| readout | at most 600 cycles | 544 cycles (bench) | yes |
-| cells | about 30,000 placed in the requirements; 66,400 synthesized and about 79,000 placed in the specification, section Budgets | 66,504 synthesized, 79,062 placed | see the specification |
-| outline | 2328.48 x 1663.20 um, 1.4:1 | same outline, 57.1% utilized after routing; every layer of the GDS inside the die (`make check-gds-extent`) | yes |
-| routing | no overflow, no violation | 0 overflow (25.5% of the resources at global routing), 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | yes |
-| electrical | Liberty's slew, capacitance and fanout at every corner | no pin over at any corner; worst SRAM address slew 0.506 ns against 0.595 | yes |
-| insertion delay | at most 2.7 ns | 1.916 / 1.873 / 1.925 ns (core / cfg / tdc) | yes |
-| skew per domain | at most 0.8 ns with offsets | 0.548 / 0.215 / 0.045 ns | yes |
-| port registers | within 0.3 ns | 0.115 / 0.139 / 0.027 ns; sign-off's port skew passes | yes |
-| skew schedule | each offset within 150 ps | SRAM pins -0.340 ns mean, worst 24 ps off; tracker registers +0.154 ns mean, worst 42 ps off | yes |
-| means of the three trees | matched | 1.757 / 1.798 / 1.900 ns | within 0.143 ns |
-| hold buffers | under 8% of cell area | 537 buffers and delay cells, 0.72% | yes |
-| power | no limit; typical corner, sustained workload | 112.3 mW | |
-| static IR drop | 3% per rail | 0.105% (VSS), 0.093% (VDD) | yes |
-| scan | eight chains, every chain shifts | 8 chains of 1,035 or 1,036 flops, each starting and ending on clk_core flops; shift simulation passes on sign-off's final netlist | yes |
+| target | requirement | release 1.1 (r12) | met | release 1.2 so far (r14) |
+|---|---|---|---|---|
+| clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV | setup WNS +0.437 ns (slow), hold WNS +0.074 ns (fast); recovery, removal and output hold met, both modes at every corner | yes | setup WNS +0.48 ns, hold +0.12 ns at global routing |
+| throughput | 400 M/s with zones spread | 400 M/s (bench, LANDED register) | yes | 400 M/s (bench) |
+| readout | at most 600 cycles | 544 cycles (bench) | yes | 544 cycles (bench) |
+| cells | about 30,000 placed in the requirements; 66,400 synthesized and about 79,000 placed in the specification, section Budgets | 66,504 synthesized, 79,062 placed | see the specification | 55,207 synthesized, 65,914 placed at global routing |
+| outline | 2328.48 x 1663.20 um, 1.4:1 | same outline, 57.1% utilized after routing; every layer of the GDS inside the die (`make check-gds-extent`) | yes | same outline |
+| routing | no overflow, no violation | 0 overflow (25.5% of the resources at global routing), 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | yes | 0 overflow at global routing (24.0%); not routed |
+| electrical | Liberty's slew, capacitance and fanout at every corner | no pin over at any corner; worst SRAM address slew 0.506 ns against 0.595 | yes | not judged |
+| insertion delay | at most 2.7 ns | 1.916 / 1.873 / 1.925 ns (core / cfg / tdc) | yes | 2.244 / 2.180 / 2.125 ns at global routing |
+| skew per domain | at most 0.8 ns with offsets | 0.548 / 0.215 / 0.045 ns | yes | 0.738 / 0.180 / 0.274 ns at global routing |
+| port registers | within 0.3 ns | 0.115 / 0.139 / 0.027 ns; sign-off's port skew passes | yes | 0.155 / 0.059 / 0.031 ns at global routing |
+| skew schedule | each offset within 150 ps | SRAM pins -0.340 ns mean, worst 24 ps off; tracker registers +0.154 ns mean, worst 42 ps off | yes | SRAM pins -0.367 ns, worst 20 ps off; tracker registers +0.244 ns, worst 218 ps off (fails) |
+| means of the three trees | matched | 1.757 / 1.798 / 1.900 ns | within 0.143 ns | 1.929 / 2.055 / 2.017 ns at global routing |
+| hold buffers | under 8% of cell area | 537 buffers and delay cells, 0.72% | yes | 1,067, 1.57% at global routing |
+| power | no limit; typical corner, sustained workload | 112.3 mW | | not measured; about 86 mW estimated (run r13) |
+| static IR drop | 3% per rail | 0.105% (VSS), 0.093% (VDD) | yes | not judged |
+| scan | eight chains, every chain shifts | 8 chains of 1,035 or 1,036 flops, each starting and ending on clk_core flops; shift simulation passes on sign-off's final netlist | yes | 8 chains stitched; not simulated |
+| placed cells, release 1.2 goal | at most 66,000 | 79,062 | not a goal of release 1.1 | 65,914 at global routing, open |
+| cell area, release 1.2 goal | at most 1,090,000 um2 | 1,210,283 um2 | not a goal of release 1.1 | 1,112,710 um2 at global routing, open |
+| power, release 1.2 goal | at most 100 mW | 112.3 mW | not a goal of release 1.1 | not measured, open |
 
 ## Layout of the repository
 
@@ -44,7 +48,7 @@ Figures of release 1.1 from sign-off's run in r12 (commit a87528a) and from `scr
 | `tb/` | self-checking testbench and the four-state check |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration, the project's hooks (floorplan, grid, scan, clock tree) and the ECO stage |
+| `flow/` | ORFS configuration, the project's hooks (floorplan, grid, scan, tie sharing, clock tree) and the ECO stage |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | own checks and reports |
 | `doc/` | specification, interface, verification notes, design review |
