@@ -374,6 +374,26 @@ foreach gate [get_cells -hierarchical */u_track_gate/u_cell] {
     -location [location_of $gate] -buffer_name track_clock_delay -net_name track_clock_delay
 }
 
+# BASE AFTER LEGALIZATION
+# Legalizing the region and offset cells left the base registers 0.04 to 0.06 ns under the region
+# target (r14), which no later step corrects, since the scheduled groups are only ever delayed: the
+# trackers came out late and the SRAM pins short of their offset by about the same amount. After each
+# legalization the regions are raised again to the base mean that puts the trackers' mean on its offset,
+# or the SRAM pins' mean on theirs where that asks for more.
+set tracker_pins [concat {*}[dict values $trackers]]
+foreach pass {1 2} {
+  detailed_placement
+  estimate_parasitics -placement
+  set base_target [expr {[late_mean $tracker_pins] - [scheduled_offset $tracker_pins]}]
+  set base_target [tcl::mathfunc::max $base_target [expr {[late_mean $sram_pins] - $sram_target}]]
+  puts [format "Base pass %d: mean %.3f ns, target %.3f ns" $pass [late_mean $::core_base] $base_target]
+  dict for {root entry} $region_roots {
+    lassign $entry load pins
+    delay_to $base_target [list late_mean $pins] $trim_cells -load_pins $load -location [location_of [get_cells $root]] \
+      -buffer_name region_delay -net_name region_delay
+  }
+}
+
 # ONE MEAN INSERTION DELAY
 # Every clock is delayed at its root to the mean of the latest tree. The cells sit next to the tree's
 # first buffer, so that the port's own driver keeps the long net from the pin.

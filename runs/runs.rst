@@ -237,3 +237,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 65,885
      - 1,112,294
      - ``r14_levers_grt.rst``
+   * - r17
+     - 3190eff
+     - tree with the base raised after legalization (trackers +0.130 to +0.163 ns, SRAM -0.359 ns); recover-power and buf_4 repeater trials
+     - +0.279 (tree)
+     - 
+     - +0.120 (tree)
+     - 
+     - 
+     - 
+     - 1,110,052 (tree)
+     - ``r17_cts_base.rst``

@@ -8,7 +8,7 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 **Release 1.1 is signed off and tagged `v1.1` (commit a87528a).** `make signoff NUM_CORES=6 SIGNOFF_JOBS=8` from a clean checkout of that commit, run r12, ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`, every own check that it runs passed, and it exited with status 0. `signoff run signoff/narwhal_hst.toml --release` on the same output ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`. Both runs saw no lock folder beside the clone, and `signoff lock` at the same commit gave `LOCK PASS`. The run was stopped once from outside during detailed routing of the base and resumed with the same command in the same folder; its routed base, final netlist and DEF equal those of the candidate r11 (`runs/r12_release.rst`). Release 1.1 is r10's layout with four changes for hand-off: crossing exceptions that leave every shift path between the test clocks its hold check, hand-off constraints that need nothing outside the views, real file dependencies for the ECO and the views, and a delay cell in front of each hold endpoint that the ECO's repair leaves under its margin (`runs/r11_release_candidate.rst`). Its views are committed under `views/`.
 
-**Release 1.2 is in progress and not released.** It is to do the same work with fewer cells and less power on release 1.1's outline, pins and port budgets. Its targets stand in `signoff/narwhal_hst.toml` as goals (at most 66,000 placed cells, 1,090,000 um2 of cells and 100 mW), and all three stay open in `signoff/pending` until a routed release 1.2 layout meets them. The levers were sized on release 1.1 (`runs/r13_sizing.rst`). The RTL of this commit shares one candidate insert unit among each bank's four zones and clocks the enabled register groups through gates, and the flow shares tie cells and sizes the clock leaves. Run r14 took them to global routing: 65,914 cells and 1,112,710 um2 with setup +0.48 ns and no overflow, but the tracker registers came 0.244 ns late against their 0.15 ns offset on the global route's wires (`runs/r14_levers_grt.rst`). This commit's `make signoff` therefore builds the release 1.2 work in progress, which is not signed off; release 1.1 is built from its tag. The locked bench passes on the release 1.2 RTL, and CI passed all eight steps at its commit a8d9ab0 (fresh clone, empty HOME, 4 threads, 20 minutes) and at b44e394, the merged head before this sentence (8 threads, 16 minutes).
+**Release 1.2 is in progress and not released.** It is to do the same work with fewer cells and less power on release 1.1's outline, pins and port budgets. Its targets stand in `signoff/narwhal_hst.toml` as goals (at most 66,000 placed cells, 1,090,000 um2 of cells and 100 mW), and all three stay open in `signoff/pending` until a routed release 1.2 layout meets them. The levers were sized on release 1.1 (`runs/r13_sizing.rst`). The RTL of this commit shares one candidate insert unit among each bank's four zones and clocks the enabled register groups through gates, and the flow shares tie cells and sizes the clock leaves. Run r14 took them to global routing: 65,914 cells and 1,112,710 um2 with setup +0.48 ns and no overflow, but the tracker registers came 0.244 ns late against their 0.15 ns offset on the global route's wires (`runs/r14_levers_grt.rst`). This commit's `make signoff` therefore builds the release 1.2 work in progress, which is not signed off; release 1.1 is built from its tag. The locked bench passes on the release 1.2 RTL, and CI passed all eight steps at commit 3190eff (fresh clone, empty HOME, 8 threads, 15 minutes). Run r17 fixed the tracker offset at the tree by raising the base after legalization (`runs/r17_cts_base.rst`).
 
 Release 1.0 is tagged `v1.0` (commit 4c8ab57, run r06 after ECO round 1) and is not signed off.
 
