@@ -91,9 +91,42 @@ Shot markers and windows
 
 Each lane's FIFO carries the shot marker as its own entry bit. At the read side a lane that has read its marker pops nothing more until all four lanes have read theirs. The crossbar then writes one token into all four bank queues in the same cycle, behind every entry of the old shot, provided a frame is open. A bank computes new slot bases from its trackers in the cycle in which its token is in C5, and holds entries behind the token in C2 until the bases apply.
 
-To keep the six-cycle landing at shot boundaries, the lanes also pop nothing in the three cycles after a release that issued a token. The first new-shot timestamp is then read four cycles after the release and reaches C2 in the first cycle with the new bases. The cost is the barrier wait plus three cycles a shot, against 41 spare cycles a bank (245.8 core cycles a shot for 204.8 updates at 400 M/s). The FIFOs hold 16 entries so that this stop, the pointer synchronizers' latency and a short bank conflict fit without loss.
+To keep the six-cycle landing at shot boundaries, the lanes also pop nothing in the three cycles after a release that issued a token. The first new-shot timestamp is then read four cycles after the release and reaches C2 in the first cycle with the new bases. The cost is the barrier wait plus three cycles a shot, against 41 spare cycles a bank (245.8 core cycles a shot for 204.8 updates at 400 M/s).
 
 A retarget slides a slot by one coarse bin at most while its candidate still places a window. The departing half is cleared by resetting its 16 valid bits, and a larger move clears all 32. Windows are not moved while no frame is open, so bases and fine data stay fixed from frame end until the last fine beat is streamed.
+
+Queue and FIFO depths
+---------------------
+
+The depths follow from 400 M/s (one entry a lane every ``clk_tdc`` cycle), the bank conflicts and the six-cycle landing bound. They were derived again for release 1.2 and are unchanged.
+
+A bank queue must take four entries in a cycle, one from each lane, while four more that were popped in C0 for the same bank are still on their way. A lane therefore pops only while its queue's count plus the C0 entries bound for that bank is at most four, and the queue holds eight entries. With fewer, the room test would have to admit fewer lanes a cycle, and four lanes on one bank would lose issue cycles that the six-cycle bound does not leave.
+
+A lane FIFO must hold what its write side cannot yet see as read, plus what arrives while its read side is stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - time
+     - entries
+   * - write pointer to the read side (two ``clk_core`` flops) and the pop
+     - at most 25 ns
+     - 3
+   * - read pointer to the write side (two ``clk_tdc`` flops) and the registered full flag
+     - at most 30 ns
+     - 3
+   * - stop of three ``clk_core`` cycles after each token
+     - 25 ns
+     - 3
+   * - barrier wait for the slowest lane's marker, pointer phase alone
+     - up to one ``clk_tdc`` cycle
+     - 1
+   * - total without bank conflicts
+     -
+     - 10
+
+Gray-coded pointers need a power of two, so the FIFO holds 16 entries, and the six beyond the total absorb a lane's stall for queue room of up to six ``clk_tdc`` cycles (seven ``clk_core`` cycles). At eight entries, the depth that run r13 sized as a lever, the token stop alone would overflow every lane once a shot at 400 M/s.
 
 Frames and readout
 ------------------
