@@ -97,5 +97,8 @@ export CAP_MARGIN = 15
 
 # ROUTING AND FILL
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_adjust.tcl
+# Cells off the critical paths are downsized once the global route's repair is done, which took about
+# 10,000 um2 off the tree's database in r17 (flow/route_adjust.tcl runs it).
+export RECOVER_POWER = 100
 # Decap cells go in before detailed routing, never with the fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
