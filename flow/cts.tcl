@@ -23,6 +23,13 @@ set trim_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 s
 # Leaves of a scheduled group that are early by more than this get their own delay.
 set ::leaf_tolerance 0.04
 
+# CLOCK WIRE ESTIMATES
+# The tree is balanced on clock wires estimated with Metal4's fitted values. The platform's clock values
+# have five times the resistance, so the long trunk and region wires read about 0.1 ns slow, and the
+# tracker trees balanced on them came out 0.04 to 0.11 ns late against the base on the global route's
+# wires, bank by bank (r18). The tree's database re-read with Metal4's values gave the same offsets.
+set_wire_rc -clock -layer Metal4
+
 # TREE FANOUT
 # The tree builder left two of its buffers driving 16 pins each (r07), against the Liberty fanout limit
 # of 8 that sign-off checks. Such a buffer gets twins of its own cell on the same input net, placed on
