@@ -248,3 +248,25 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 
      - 1,110,052 (tree)
      - ``r17_cts_base.rst``
+   * - r18a
+     - bd8e65b
+     - global routing, buf_4 long-wire repeaters and power recovery
+     - +0.260
+     - 0
+     - +0.120
+     - 0
+     - 
+     - 65,880
+     - 1,092,897
+     - ``r18_recovery.rst``
+   * - r18b
+     - 27a12bd
+     - global routing, r18a with the tree balanced on Metal4's clock wire values
+     - +0.169
+     - 0
+     - +0.115
+     - 0
+     - 
+     - 65,445
+     - 1,085,730
+     - ``r18_recovery.rst``

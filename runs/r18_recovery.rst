@@ -1,0 +1,85 @@
+r18: buf_4 repeaters, power recovery and a tree balanced on realistic clock wires
+=================================================================================
+
+Run r18 is the second attempt at release 1.2's area goal, after r14. It adds the two trials of r17 to the flow and fixes the tracker offset that r14 and the first pass of this run lost on the global route's wires. Both passes were built at 6 threads from synthesis: r18a at commit bd8e65b and r18b at commit 27a12bd, from the tree on.
+
+Changes
+-------
+
+- ``flow/long_wires.tcl`` bars buf_8 and buf_16 while it places the long-wire repeaters, so that buf_4 and smaller cells drive the 500 um segments (1,522 buf_4 and 740 buf_8 after placement, against 426 and 1,836).
+- Power recovery (``repair_timing -recover_power 100``) runs after the global route's repair, through ``flow/route_adjust.tcl``, since ORFS's own recovery stops on its report_power with two corners loaded. It resized 2,751 cells on r18a and 2,726 on r18b, each time 0.5% of the design area with the macros, and took the worst setup slack on the global route's wires from +0.613 to +0.307 ns (r18a) and from +0.347 to +0.174 ns (r18b). It does not keep the repair margin of 0.3 ns, so the routed slack and the ECO decide whether it stays.
+- The tree step in ``flow/cts.tcl`` estimates clock wires with Metal4's fitted values instead of the platform's clock values (the last change, r18b).
+
+Cause of the late trackers
+--------------------------
+
+On r18a the clock check passed on the tree's own estimate and failed on the global route's wires::
+
+   PASS  offsets    clk_core +0.15 (C5 candidate insert gains the offset) 1440 pins achieved +0.134 mean, worst deviation 0.101 ns
+   FAIL  skew       clk_core 0.832 ns with offsets, limit 0.8
+   FAIL  offsets    clk_core +0.15 (C5 candidate insert gains the offset) 1440 pins achieved +0.187 mean, worst deviation 0.241 ns
+
+The trackers did not get later. The base got earlier: its mean fell from 2.058 ns on the tree to 1.953 ns on the global route, while the path to the worst slot register moved by 0.05 ns. The platform's clock wire values have 2.49 ohm/um, five times the 0.44 ohm/um that the fit to sign-off's extraction gives every routing layer, so the long trunk and region wires of the base read slow on the tree, and the tracker paths, made of gates and delay cells on short wires, did not. Bank by bank the error differed (bank 1 +0.11 ns, bank 3 -0.03 ns), because each bank's share of wire differs. Re-reading r18a's tree database with Metal4's fitted values for the clock wires gave the global route's offsets within 0.04 ns in every bank (0.192, 0.274, 0.160 and 0.070 ns against 0.196, 0.311, 0.173 and 0.069 ns), so the tree step now balances on those values.
+
+Results at global routing
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r12, signed off)
+     - r14
+     - r18a
+     - r18b
+   * - cells
+     - 79,062
+     - 65,914
+     - 65,880
+     - 65,445
+   * - cell area (um2)
+     - 1,210,283
+     - 1,112,710
+     - 1,092,897
+     - 1,085,730
+   * - setup WNS, slow (ns)
+     - +0.437
+     - +0.48
+     - +0.260
+     - +0.169
+   * - hold WNS, fast (ns)
+     - +0.074
+     - +0.12
+     - +0.120
+     - +0.115
+   * - hold buffers
+     - 537
+     - 1,067
+     - 1,062
+     - 660
+   * - tracker offset, mean and worst deviation (ns)
+     - +0.154, 0.042
+     - +0.244, 0.218
+     - +0.187, 0.241
+     - +0.171, 0.151
+   * - SRAM offset, mean and worst deviation (ns)
+     - -0.340, 0.024
+     - -0.367, 0.020
+     - -0.438, 0.091
+     - -0.334, 0.019
+   * - overflow
+     - 0
+     - 0
+     - 0
+     - 0
+
+Release 1.1's column is its signed-off layout on sign-off's parasitics; the others are at global routing on the flow's estimates. r18b's one clock-check failure is the worst tracker pin, ``u_bank1/u_zone0/slot_base[13]``, 1 ps over the 0.150 ns limit on an estimate that read release 1.1's trackers 0.021 ns later than its routed tree. Detailed routing was started on r18b with that failure open.
+
+.. image:: r18_grt.png
+   :alt: layout of r18b at global routing, cells coloured by unit
+
+Other trials
+------------
+
+- Flat synthesis (``SYNTH_HIERARCHICAL=0``) gave 95,446 cells and 2.21 mm2 with the macros, against 55,215 cells and 1.82 mm2 with the hierarchy kept, so it is no lever.
+- The hold buffers of r18a fed 284 scan inputs directly and most of the rest drove further hold buffers in chains. The new clock estimate halved them without a change to the scan order.
