@@ -124,7 +124,9 @@ dict for {pool loads} $pools {
     if {[dict exists $kept $tie]} {
       set tie [odb::dbInst_create $block [$tie getMaster] "shared_tie_[dict size $kept]"]
       $tie setPlacementStatus PLACED
-      [$tie getFirstOutput] connect [odb::dbNet_create $block "shared_tie_[dict size $kept]"]
+      # The net is not named like its cell, since a parasitic node such as shared_tie_68:16 of a net
+      # that shares its name with an instance reads as a pin of that instance (r18).
+      [$tie getFirstOutput] connect [odb::dbNet_create $block "shared_tie_net_[dict size $kept]"]
     }
     dict set kept $tie 1
     $tie setLocation $tie_x $tie_y

@@ -83,3 +83,21 @@ Other trials
 
 - Flat synthesis (``SYNTH_HIERARCHICAL=0``) gave 95,446 cells and 2.21 mm2 with the macros, against 55,215 cells and 1.82 mm2 with the hierarchy kept, so it is no lever.
 - The hold buffers of r18a fed 284 scan inputs directly and most of the rest drove further hold buffers in chains. The new clock estimate halved them without a change to the scan order.
+
+Detailed routing of r18b
+------------------------
+
+Detailed routing took 37 minutes at 6 threads and ended with no violation. On the routed base, with the flow's own extraction, setup was +0.619 ns (slow) and hold +0.043 ns (fast), with 65,445 cells in 1,085,730 um2. The clock check on sign-off's slow parasitics of that base passed every item::
+
+   PASS  skew       clk_core 0.601 ns with offsets, limit 0.8
+   PASS  offsets    clk_core -0.35 (SRAM read path gains the offset) 16 pins achieved -0.366 mean, worst deviation 0.020 ns, limit 0.150
+   PASS  offsets    clk_core +0.15 (C5 candidate insert gains the offset) 1440 pins achieved +0.162 mean, worst deviation 0.081 ns, limit 0.150
+   PASS  hold       660 hold buffers, 10778 um2 of 1085730 um2 standard cells (0.99%), limit 8%
+
+The global route's estimate had read the worst tracker pin 0.070 ns later than this.
+
+Sign-off's extraction for the ECO then failed::
+
+   fail slow_1p08V_125C: 10 of 65607 loaded nets have no or partial parasitics (unrouted or open?): shared_tie_79, shared_tie_71, shared_tie_86, shared_tie_74, shared_tie_67 and 5 more
+
+The nets were routed and their parasitic networks reach every pin. Reading the parasitics into OpenSTA warned ``pin shared_tie_68:16 not found``: each of these nets has the name of its tie cell, so a node of the net (``shared_tie_68:16``) reads as a pin of the instance. ``flow/tie_sharing.tcl`` now names the nets ``shared_tie_net_N``, and the flow was run again from placement.
