@@ -369,7 +369,9 @@ foreach {pin hold} $short {
     puts [format "ECO hold: %s at %.3f ns, setup %.3f ns, left as it is" $name $hold $setup]
     continue
   }
-  insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins $pin -buffer_name hold_mend -net_name hold_mend
+  # Cell and net names must differ, since sign-off's parasitics read a node of a net that is named like
+  # an instance as a pin of that instance (r18: 10 nets partial with one name for both).
+  insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins $pin -buffer_name hold_mend -net_name hold_mend_net
   puts [format "ECO hold: %s at %.3f ns, setup %.3f ns, delay cell in front" $name $hold $setup]
   incr mended
 }
