@@ -186,3 +186,5 @@ Status
 ------
 
 Release 1.1 is signed off and tagged ``v1.1``. Its layout, run r12, was built by ``make signoff`` from a clean checkout of the tagged commit (stopped once from outside and resumed with the same command), passed sign-off in both modes at every corner and the ``--release`` run, and equals the candidate r11, which adds a delay cell in front of nine SRAM inputs to r10's layout. The views and figures in these notes come from that layout. The smallest margin is hold at the fast corner, 74 ps into address bit 1 of bank 2's coarse SRAM.
+
+Release 1.2 is not released. The views under ``views/`` at this commit were built from its candidate, run r18, which keeps release 1.1's outline, pins, port budgets and skew schedule. The figures in these notes stay those of release 1.1, whose views are built from its tag, until release 1.2 is signed off.

@@ -101,3 +101,59 @@ Sign-off's extraction for the ECO then failed::
    fail slow_1p08V_125C: 10 of 65607 loaded nets have no or partial parasitics (unrouted or open?): shared_tie_79, shared_tie_71, shared_tie_86, shared_tie_74, shared_tie_67 and 5 more
 
 The nets were routed and their parasitic networks reach every pin. Reading the parasitics into OpenSTA warned ``pin shared_tie_68:16 not found``: each of these nets has the name of its tie cell, so a node of the net (``shared_tie_68:16``) reads as a pin of the instance. ``flow/tie_sharing.tcl`` now names the nets ``shared_tie_net_N``, and the flow was run again from placement.
+
+ECO round 1 and sign-off
+------------------------
+
+With the nets renamed, the flow from placement repeated r18b's tree, global route and detailed route figure for figure. ECO round 1 upsized the drivers of 28 SRAM inputs whose slew read up to 0.904 ns against 0.595 ns on sign-off's parasitics, 33 resizes in all and most of them buf_1 to buf_2, mended 21 hold endpoints with a delay cell each and routed again without a violation. Its first pass named each delay cell's net like the cell, which gave 15 such pairs. Sign-off's extraction read 10 of those nets as partial, and Yosys refused the netlist (``Cannot add cell `\u_cfg_regs/hold_mend31228' because a signal with the same name was already created``), so gate simulation, equivalence, power and IR could not run. ``flow/eco.tcl`` now names the nets ``hold_mend_net``, and the ECO was run again (commit b2704ea).
+
+Sign-off's whole run on that layout (``signoff run signoff/narwhal_hst.toml -j 8 --record``), with the own checks of ``make own-checks`` on its output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r12)
+     - r18 after ECO round 1
+   * - placed cells (sign-off)
+     - 79,062
+     - 65,688
+   * - cell area (sign-off, um2)
+     - 1,210,283
+     - 1,088,350
+   * - power, typical corner, sustained workload (mW)
+     - 112.3
+     - 86.57
+   * - setup WNS, slow (ns)
+     - +0.437
+     - +0.459
+   * - hold WNS, fast (ns)
+     - +0.074
+     - +0.071
+   * - worst SRAM input slew, slow (ns, limit 0.595)
+     - 0.506
+     - 0.540
+   * - static IR drop, VSS and VDD
+     - 0.105%, 0.093%
+     - 0.101%, 0.157%
+   * - tracker offset, mean and worst deviation (ns)
+     - +0.154, 0.042
+     - +0.155, 0.079
+   * - SRAM offset, mean and worst deviation (ns)
+     - -0.340, 0.024
+     - -0.350, 0.006
+   * - hold buffers and delay cells
+     - 537 (0.72%)
+     - 715 (1.07%)
+
+The worst setup path runs from ``u_readout/outstanding[0]`` to the enable of bank 2's pipeline gate, and the worst hold endpoint is an address pin of bank 0's coarse SRAM (``A_ADDR[4]``). The clock check on sign-off's slow parasitics passed every item, as did the four-state check, the GDS extent check, the scan shift simulation of all eight chains on sign-off's final netlist, the LEF and Liberty checks and the hand-off constraint check.
+
+.. image:: r18_eco.png
+   :alt: layout of r18 after ECO round 1, cells coloured by unit
+
+Not run or not checked
+----------------------
+
+- The sign-off run ended in ``SIGNOFF FAIL narwhal_hst (not signed off): 28 passed; failed: rebuilt, goals``. It started before the views were rebuilt, so ``rebuilt`` found no built LEF, and it read ``signoff/pending`` while the power goal's row was still there, so ``goals`` failed on that row (``nothing fails under the pending row narwhal_hst:goals:power_mw: remove the row``) with every goal met. After the views were refreshed and committed and the row was removed, ``rebuilt`` passed in a run of its own, and the goals are judged again in the run described below.
+- Sign-off reports the power total only. The split into clock, sequential, SRAM and combinational power was not read.
+- ``make signoff`` from a clean checkout and the ``--release`` run were not run for release 1.2.

@@ -270,3 +270,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 65,445
      - 1,085,730
      - ``r18_recovery.rst``
+   * - r18
+     - b2704ea
+     - ECO round 1 and sign-off's whole run, release 1.2 candidate
+     - +0.459
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 65,688
+     - 1,088,350
+     - ``r18_recovery.rst``

@@ -1,17 +1,17 @@
 name,figure,value
 narwhal_hst,bench_landed_msps,400
 narwhal_hst,bench_readout_cycles,544
-narwhal_hst,cell_area_um2,1.21028e+06
+narwhal_hst,cell_area_um2,1.08835e+06
 narwhal_hst,core_area_um2,3.85195e+06
 narwhal_hst,die_area_um2,3.87273e+06
 narwhal_hst,die_aspect,1.4
-narwhal_hst,excepted_endpoints,15010
+narwhal_hst,excepted_endpoints,15094
 narwhal_hst,exceptions,16
-narwhal_hst,hold_slack_ns,0.074269
+narwhal_hst,hold_slack_ns,0.071183
 narwhal_hst,max_delays_ns,33
 narwhal_hst,period_ns,8.333
-narwhal_hst,power_mw,112.34
-narwhal_hst,setup_slack_ns,0.437321
-narwhal_hst,synth_cells,66504
-narwhal_hst,timed_endpoints,45726
-narwhal_hst,wire_length_um,4.42283e+06
+narwhal_hst,power_mw,86.5687
+narwhal_hst,setup_slack_ns,0.458751
+narwhal_hst,synth_cells,55207
+narwhal_hst,timed_endpoints,46065
+narwhal_hst,wire_length_um,4.13035e+06

@@ -8,7 +8,7 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 **Release 1.1 is signed off and tagged `v1.1` (commit a87528a).** `make signoff NUM_CORES=6 SIGNOFF_JOBS=8` from a clean checkout of that commit, run r12, ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`, every own check that it runs passed, and it exited with status 0. `signoff run signoff/narwhal_hst.toml --release` on the same output ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`. Both runs saw no lock folder beside the clone, and `signoff lock` at the same commit gave `LOCK PASS`. The run was stopped once from outside during detailed routing of the base and resumed with the same command in the same folder; its routed base, final netlist and DEF equal those of the candidate r11 (`runs/r12_release.rst`). Release 1.1 is r10's layout with four changes for hand-off: crossing exceptions that leave every shift path between the test clocks its hold check, hand-off constraints that need nothing outside the views, real file dependencies for the ECO and the views, and a delay cell in front of each hold endpoint that the ECO's repair leaves under its margin (`runs/r11_release_candidate.rst`). Its views are committed under `views/`.
 
-**Release 1.2 is in progress and not released.** It is to do the same work with fewer cells and less power on release 1.1's outline, pins and port budgets. Its targets stand in `signoff/narwhal_hst.toml` as goals (at most 66,000 placed cells, 1,090,000 um2 of cells and 100 mW), and all three stay open in `signoff/pending` until a routed release 1.2 layout meets them. The levers were sized on release 1.1 (`runs/r13_sizing.rst`). The RTL of this commit shares one candidate insert unit among each bank's four zones and clocks the enabled register groups through gates, and the flow shares tie cells and sizes the clock leaves. Run r14 took them to global routing: 65,914 cells and 1,112,710 um2 with setup +0.48 ns and no overflow, but the tracker registers came 0.244 ns late against their 0.15 ns offset on the global route's wires (`runs/r14_levers_grt.rst`). This commit's `make signoff` therefore builds the release 1.2 work in progress, which is not signed off; release 1.1 is built from its tag. The locked bench passes on the release 1.2 RTL, and CI passed all eight steps at commit 3190eff (fresh clone, empty HOME, 8 threads, 15 minutes). Run r17 fixed the tracker offset at the tree by raising the base after legalization (`runs/r17_cts_base.rst`).
+**Release 1.2 is not released yet; its candidate is run r18.** Release 1.2 does the same work with fewer cells and less power on release 1.1's outline, pins and port budgets. Its targets stand in `signoff/narwhal_hst.toml` as goals: at most 66,000 placed cells, 1,090,000 um2 of cells and 100 mW. The RTL shares one candidate insert unit among each bank's four zones and clocks the enabled register groups through gates, and the flow shares tie cells, sizes the clock leaves to buf_8, drives long wires with buf_4 repeaters, recovers power after the global route's repair and balances the tree on realistic clock wires (`runs/r13_sizing.rst`, `runs/r14_levers_grt.rst`, `runs/r17_cts_base.rst`, `runs/r18_recovery.rst`). Run r18 built commit b2704ea from synthesis through ECO round 1, and sign-off's whole run on it (with the views refreshed in the next commit) measured 65,688 placed cells, 1,088,350 um2 and 86.57 mW, so all three goals are met and `signoff/pending` is empty. Its verdict is given in `runs/r18_recovery.rst`. A release needs one `make signoff` from a clean checkout and a passing `--release` run, which have not been run for release 1.2, so this commit's `make signoff` builds an unreleased candidate and release 1.1 is built from its tag. CI passed all eight steps at commit acb016e (fresh clone, empty HOME, 8 threads, 9 minutes).
 
 Release 1.0 is tagged `v1.0` (commit 4c8ab57, run r06 after ECO round 1) and is not signed off.
 
@@ -16,29 +16,29 @@ CI (`.ci/run`, which calls `make ci`) passed all eight steps in a fresh clone wi
 
 ## Targets and results
 
-Figures of release 1.1 from sign-off's run in r12 (commit a87528a) and from `scripts/clock_check.tcl` on sign-off's slow parasitics of that layout. The last column gives release 1.2's work in progress at global routing (run r14, commit 0338e7d), on the flow's own estimates and the clock check's global-route wires; it is not signed off.
+Figures of release 1.1 from sign-off's run in r12 (commit a87528a) and from `scripts/clock_check.tcl` on sign-off's slow parasitics of that layout. The last column gives release 1.2's candidate, run r18 after ECO round 1 (commit b2704ea), from sign-off's whole run on it and the own checks on that run's output; it is not released.
 
-| target | requirement | release 1.1 (r12) | met | release 1.2 so far (r14) |
+| target | requirement | release 1.1 (r12) | met | release 1.2 candidate (r18) |
 |---|---|---|---|---|
-| clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV | setup WNS +0.437 ns (slow), hold WNS +0.074 ns (fast); recovery, removal and output hold met, both modes at every corner | yes | setup WNS +0.48 ns, hold +0.12 ns at global routing |
+| clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV | setup WNS +0.437 ns (slow), hold WNS +0.074 ns (fast); recovery, removal and output hold met, both modes at every corner | yes | setup WNS +0.459 ns (slow), hold WNS +0.071 ns (fast); recovery, removal and output hold met, both modes at every corner |
 | throughput | 400 M/s with zones spread | 400 M/s (bench, LANDED register) | yes | 400 M/s (bench) |
 | readout | at most 600 cycles | 544 cycles (bench) | yes | 544 cycles (bench) |
-| cells | about 30,000 placed in the requirements; 66,400 synthesized and about 79,000 placed in the specification, section Budgets | 66,504 synthesized, 79,062 placed | see the specification | 55,207 synthesized, 65,914 placed at global routing |
-| outline | 2328.48 x 1663.20 um, 1.4:1 | same outline, 57.1% utilized after routing; every layer of the GDS inside the die (`make check-gds-extent`) | yes | same outline |
-| routing | no overflow, no violation | 0 overflow (25.5% of the resources at global routing), 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | yes | 0 overflow at global routing (24.0%); not routed |
-| electrical | Liberty's slew, capacitance and fanout at every corner | no pin over at any corner; worst SRAM address slew 0.506 ns against 0.595 | yes | not judged |
-| insertion delay | at most 2.7 ns | 1.916 / 1.873 / 1.925 ns (core / cfg / tdc) | yes | 2.244 / 2.180 / 2.125 ns at global routing |
-| skew per domain | at most 0.8 ns with offsets | 0.548 / 0.215 / 0.045 ns | yes | 0.738 / 0.180 / 0.274 ns at global routing |
-| port registers | within 0.3 ns | 0.115 / 0.139 / 0.027 ns; sign-off's port skew passes | yes | 0.155 / 0.059 / 0.031 ns at global routing |
-| skew schedule | each offset within 150 ps | SRAM pins -0.340 ns mean, worst 24 ps off; tracker registers +0.154 ns mean, worst 42 ps off | yes | SRAM pins -0.367 ns, worst 20 ps off; tracker registers +0.244 ns, worst 218 ps off (fails) |
-| means of the three trees | matched | 1.757 / 1.798 / 1.900 ns | within 0.143 ns | 1.929 / 2.055 / 2.017 ns at global routing |
-| hold buffers | under 8% of cell area | 537 buffers and delay cells, 0.72% | yes | 1,067, 1.57% at global routing |
-| power | no limit; typical corner, sustained workload | 112.3 mW | | not measured; about 86 mW estimated (run r13) |
-| static IR drop | 3% per rail | 0.105% (VSS), 0.093% (VDD) | yes | not judged |
-| scan | eight chains, every chain shifts | 8 chains of 1,035 or 1,036 flops, each starting and ending on clk_core flops; shift simulation passes on sign-off's final netlist | yes | 8 chains stitched; not simulated |
-| placed cells, release 1.2 goal | at most 66,000 | 79,062 | not a goal of release 1.1 | 65,914 at global routing, open |
-| cell area, release 1.2 goal | at most 1,090,000 um2 | 1,210,283 um2 | not a goal of release 1.1 | 1,112,710 um2 at global routing, open |
-| power, release 1.2 goal | at most 100 mW | 112.3 mW | not a goal of release 1.1 | not measured, open |
+| cells | about 30,000 placed in the requirements; 66,400 synthesized and about 79,000 placed in the specification, section Budgets | 66,504 synthesized, 79,062 placed | see the specification | 55,207 synthesized, 65,688 placed |
+| outline | 2328.48 x 1663.20 um, 1.4:1 | same outline, 57.1% utilized after routing; every layer of the GDS inside the die (`make check-gds-extent`) | yes | same outline, 53.9% utilized after routing; every layer of the GDS inside the die |
+| routing | no overflow, no violation | 0 overflow (25.5% of the resources at global routing), 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | yes | 0 overflow (24.0% of the resources at global routing), 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass |
+| electrical | Liberty's slew, capacitance and fanout at every corner | no pin over at any corner; worst SRAM address slew 0.506 ns against 0.595 | yes | no pin over at any corner; worst SRAM input slew 0.540 ns against 0.595 |
+| insertion delay | at most 2.7 ns | 1.916 / 1.873 / 1.925 ns (core / cfg / tdc) | yes | 2.053 / 1.797 / 1.819 ns (core / cfg / tdc) |
+| skew per domain | at most 0.8 ns with offsets | 0.548 / 0.215 / 0.045 ns | yes | 0.585 / 0.140 / 0.200 ns |
+| port registers | within 0.3 ns | 0.115 / 0.139 / 0.027 ns; sign-off's port skew passes | yes | 0.062 / 0.055 / 0.030 ns |
+| skew schedule | each offset within 150 ps | SRAM pins -0.340 ns mean, worst 24 ps off; tracker registers +0.154 ns mean, worst 42 ps off | yes | SRAM pins -0.350 ns mean, worst 6 ps off; tracker registers +0.155 ns mean, worst 79 ps off |
+| means of the three trees | matched | 1.757 / 1.798 / 1.900 ns | within 0.143 ns | 1.824 / 1.700 / 1.764 ns |
+| hold buffers | under 8% of cell area | 537 buffers and delay cells, 0.72% | yes | 715 buffers and delay cells, 1.07% |
+| power | no limit; typical corner, sustained workload | 112.3 mW | | 86.57 mW |
+| static IR drop | 3% per rail | 0.105% (VSS), 0.093% (VDD) | yes | 0.101% (VSS), 0.157% (VDD) |
+| scan | eight chains, every chain shifts | 8 chains of 1,035 or 1,036 flops, each starting and ending on clk_core flops; shift simulation passes on sign-off's final netlist | yes | 8 chains of 1,035 or 1,036 flops; shift simulation passes on sign-off's final netlist |
+| placed cells, release 1.2 goal | at most 66,000 | 79,062 | not a goal of release 1.1 | 65,688, met |
+| cell area, release 1.2 goal | at most 1,090,000 um2 | 1,210,283 um2 | not a goal of release 1.1 | 1,088,350 um2, met |
+| power, release 1.2 goal | at most 100 mW | 112.3 mW | not a goal of release 1.1 | 86.57 mW, met |
 
 ## Layout of the repository
 
