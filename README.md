@@ -8,7 +8,7 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 **Release 1.1 is signed off and tagged `v1.1` (commit a87528a).** `make signoff NUM_CORES=6 SIGNOFF_JOBS=8` from a clean checkout of that commit, run r12, ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`, every own check that it runs passed, and it exited with status 0. `signoff run signoff/narwhal_hst.toml --release` on the same output ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`. Both runs saw no lock folder beside the clone, and `signoff lock` at the same commit gave `LOCK PASS`. The run was stopped once from outside during detailed routing of the base and resumed with the same command in the same folder; its routed base, final netlist and DEF equal those of the candidate r11 (`runs/r12_release.rst`). Release 1.1 is r10's layout with four changes for hand-off: crossing exceptions that leave every shift path between the test clocks its hold check, hand-off constraints that need nothing outside the views, real file dependencies for the ECO and the views, and a delay cell in front of each hold endpoint that the ECO's repair leaves under its margin (`runs/r11_release_candidate.rst`). Its views are committed under `views/`.
 
-**Release 1.2 is not released yet; its candidate is run r18.** Release 1.2 does the same work with fewer cells and less power on release 1.1's outline, pins and port budgets. Its targets stand in `signoff/narwhal_hst.toml` as goals: at most 66,000 placed cells, 1,090,000 um2 of cells and 100 mW. The RTL shares one candidate insert unit among each bank's four zones and clocks the enabled register groups through gates, and the flow shares tie cells, sizes the clock leaves to buf_8, drives long wires with buf_4 repeaters, recovers power after the global route's repair and balances the tree on realistic clock wires (`runs/r13_sizing.rst`, `runs/r14_levers_grt.rst`, `runs/r17_cts_base.rst`, `runs/r18_recovery.rst`). Run r18 built commit b2704ea from synthesis through ECO round 1, and sign-off's whole run on it (with the views refreshed in the next commit) measured 65,688 placed cells, 1,088,350 um2 and 86.57 mW, so all three goals are met and `signoff/pending` is empty. That run ended in `SIGNOFF FAIL` on two checks only: `rebuilt`, since it started before the views were rebuilt, and `goals`, on the power goal's pending row that it read before the row was removed. Both passed in runs of their own afterwards, but no single run has given `SIGNOFF PASS` on release 1.2 yet (`runs/r18_recovery.rst`). A release needs one `make signoff` from a clean checkout and a passing `--release` run, which have not been run for release 1.2, so this commit's `make signoff` builds an unreleased candidate and release 1.1 is built from its tag. CI passed all eight steps at commit 6f191cf (fresh clone, empty HOME, 8 threads, 9 minutes).
+**Release 1.2 is not released yet; its candidate is run r18.** Release 1.2 does the same work with fewer cells and less power on release 1.1's outline, pins and port budgets. Its targets stand in `signoff/narwhal_hst.toml` as goals: at most 66,000 placed cells, 1,090,000 um2 of cells and 100 mW. The RTL shares one candidate insert unit among each bank's four zones and clocks the enabled register groups through gates, and the flow shares tie cells, sizes the clock leaves to buf_8, drives long wires with buf_4 repeaters, recovers power after the global route's repair and balances the tree on realistic clock wires (`runs/r13_sizing.rst`, `runs/r14_levers_grt.rst`, `runs/r17_cts_base.rst`, `runs/r18_recovery.rst`). Run r18 built commit b2704ea from synthesis through ECO round 1, and sign-off's whole run on it (with the views refreshed in the next commit) measured 65,688 placed cells, 1,088,350 um2 and 86.57 mW, so all three goals are met and `signoff/pending` is empty. That run ended in `SIGNOFF FAIL` on two checks only: `rebuilt`, since it started before the views were rebuilt, and `goals`, on the power goal's pending row that it read before the row was removed. Both passed in runs of their own afterwards, and a second whole run on the same layout at commit d6906e3 ended in `SIGNOFF PASS narwhal_hst: 31 passed; not applicable: frozen, levels, faults` (`runs/r18_recovery.rst`). A release needs one `make signoff` from a clean checkout and a passing `--release` run, which have not been run for release 1.2, so this commit's `make signoff` builds an unreleased candidate and release 1.1 is built from its tag. CI passed all eight steps at commit 6f191cf (fresh clone, empty HOME, 8 threads, 9 minutes).
 
 Release 1.0 is tagged `v1.0` (commit 4c8ab57, run r06 after ECO round 1) and is not signed off.
 
