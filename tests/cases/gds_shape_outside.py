@@ -7,4 +7,6 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("outside")
 top.shapes(layout.layer(31, 0)).insert(db.DBox(-0.24, 2.0, 3.0, 5.0))
-layout.write(os.path.join(os.path.dirname(os.path.abspath(__file__)), "gds_shape_outside.gds"))
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.path.join(os.path.dirname(os.path.abspath(__file__)), "gds_shape_outside.gds"), options)
