@@ -110,21 +110,21 @@ Clocks
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 1.190 to 1.710
-     - 0.779 to 1.097
-     - 0.540 to 0.755
+     - 1.275 to 1.830
+     - 0.829 to 1.180
+     - 0.569 to 0.822
    * - ``clk_cfg``
-     - 1.500 to 1.705
-     - 0.962 to 1.099
-     - 0.665 to 0.763
+     - 1.557 to 1.690
+     - 0.974 to 1.062
+     - 0.644 to 0.706
    * - ``clk_tdc``
-     - 1.756 to 1.799
-     - 1.110 to 1.150
-     - 0.756 to 0.794
+     - 1.521 to 1.711
+     - 0.960 to 1.083
+     - 0.648 to 0.722
 
-These are the views' minimum and maximum clock-tree paths (rising edge), without derates and with an undriven clock pin. The mean arrival at the slow corner, with the 5% derate and the assumed buf_8 clock driver, is 1.757 ns (``clk_core``), 1.798 ns (``clk_cfg``) and 1.900 ns (``clk_tdc``), so the three means lie within 0.143 ns of each other.
+These are the views' minimum and maximum clock-tree paths (rising edge), without derates and with an undriven clock pin. The mean arrival at the slow corner, with the 5% derate and the assumed buf_8 clock driver, is 1.824 ns (``clk_core``), 1.700 ns (``clk_cfg``) and 1.764 ns (``clk_tdc``), so the three means lie within 0.124 ns of each other.
 
-The skew schedule runs the 16 SRAM clock pins 0.35 ns earlier and the 1,440 zone tracker registers 0.15 ns later than the mean of ``clk_core``. On the release 1.1 layout (run r12, equal to the candidate r11, with the same tree as r10) the trackers achieve +0.154 ns (worst register 0.042 ns off) and the SRAM pins -0.340 ns (worst pin 0.024 ns off). At the slow corner the earliest ``clk_core`` pin is an SRAM clock pin and the latest a tracker register.
+The skew schedule runs the 16 SRAM clock pins 0.35 ns earlier and the 1,440 zone tracker registers 0.15 ns later than the mean of ``clk_core``. On the release 1.2 layout (run r19, equal to the candidate r18 after ECO round 1) the trackers achieve +0.155 ns (worst register 0.079 ns off) and the SRAM pins -0.350 ns (worst pin 0.006 ns off). At the slow corner the earliest ``clk_core`` pin is an SRAM clock pin and the latest a tracker register.
 
 Resets
 ------
@@ -141,7 +141,7 @@ Supply
 
 The block's supply pins are its TopMetal1 straps, 2.2 um wide and running north to south over the whole block: 31 VDD straps with left edges at x = 50.3 + 75.6 k um and 31 VSS straps at x = 12.5 + 75.6 k um. The block has no ring. The SRAM array supply is tied to VDD inside the block.
 
-Static IR drop was analysed at 112.3 mW (typical corner, sustained workload), with the grid fed where the chip's TopMetal2 straps cross the block's straps, taken as horizontal TopMetal2 straps every 150 um. The block's own drop is 0.105% on VSS (1.26 mV) and 0.093% on VDD (1.12 mV), which leaves 2.89% and 2.90% of the 3% per rail to the chip's grid down to its TopMetal2 straps.
+The block draws 86.57 mW at the typical corner on the sustained workload: 31.20 mW in the SRAMs, 26.92 mW in the flops and latches, 19.90 mW in the clock tree and its gates and 8.54 mW in the other logic, of which 0.02 mW is leakage. Static IR drop was analysed at that power, with the grid fed where the chip's TopMetal2 straps cross the block's straps, taken as horizontal TopMetal2 straps every 150 um. The block's own drop is 0.101% on VSS (1.22 mV) and 0.157% on VDD (1.88 mV), which leaves 2.90% and 2.84% of the 3% per rail to the chip's grid down to its TopMetal2 straps.
 
 Constraints
 -----------
@@ -162,7 +162,7 @@ The exceptions are few, and each has its reason in the SDC. Sign-off counts the 
    * - ``set_max_delay`` from the reset ports (5 ns in ``func``, 20 ns in ``shift``) and ``set_false_path -hold`` from them
      - asserted asynchronously, released through a synchronizer (in test mode the ports reach every flop directly)
      - 9 + 9
-     - 7,102 + 7,102
+     - 7,144 + 7,144
    * - ``set_max_delay 8.0 -ignore_clock_latency`` and ``set_false_path -hold`` from ``clk_tdc``
      - the first stages of the write-pointer, drop-count and flush synchronizers, and the lanes' C0 registers, which read a FIFO entry only after its write pointer has passed a synchronizer
      - 172 + 172
@@ -178,13 +178,13 @@ The exceptions are few, and each has its reason in the SDC. Sign-off counts the 
    * - total
      -
      - 430
-     - 14,580
+     - 14,664
 
-The 15,010 excepted endpoints of 45,726 timed ones are the sum of the two modes. In the shift mode the four flush synchronizers drop out of the crossing set, since ``scan_mode`` cuts their path, and every shift path between the test clocks keeps its hold check, the lockup latches included.
+The 15,094 excepted endpoints of 46,065 timed ones are the sum of the two modes. In the shift mode the four flush synchronizers drop out of the crossing set, since ``scan_mode`` cuts their path, and every shift path between the test clocks keeps its hold check, the lockup latches included.
 
 Status
 ------
 
-Release 1.1 is signed off and tagged ``v1.1``. Its layout, run r12, was built by ``make signoff`` from a clean checkout of the tagged commit (stopped once from outside and resumed with the same command), passed sign-off in both modes at every corner and the ``--release`` run, and equals the candidate r11, which adds a delay cell in front of nine SRAM inputs to r10's layout. The views and figures in these notes come from that layout. The smallest margin is hold at the fast corner, 74 ps into address bit 1 of bank 2's coarse SRAM.
+Release 1.2 is signed off and tagged ``v1.2``. Its layout, run r19, was built by ``make signoff`` from a clean checkout of the tagged commit, passed sign-off in both modes at every corner and the ``--release`` run, and equals the candidate r18 after ECO round 1. It keeps release 1.1's outline, pins, port budgets, SRAMs and skew schedule, and does the same work with 65,688 cells instead of 79,062 and 86.57 mW instead of 112.3 mW. The views and figures in these notes come from that layout. The smallest margin is hold at the fast corner, 71 ps into address bit 4 of bank 0's coarse SRAM.
 
-Release 1.2 is not released. The views under ``views/`` at this commit were built from its candidate, run r18, which keeps release 1.1's outline, pins, port budgets and skew schedule. The figures in these notes stay those of release 1.1, whose views are built from its tag, until release 1.2 is signed off.
+Release 1.1 (tag ``v1.1``) stays buildable from its tag, and its views and figures are built from there. A top level that moves from release 1.1 to release 1.2 must balance its tree again to the insertion delays above, since the block's clock trees changed.

@@ -155,5 +155,5 @@ Not run or not checked
 ----------------------
 
 - The sign-off run ended in ``SIGNOFF FAIL narwhal_hst (not signed off): 28 passed; failed: rebuilt, goals``. It started before the views were rebuilt, so ``rebuilt`` found no built LEF, and it read ``signoff/pending`` while the power goal's row was still there, so ``goals`` failed on that row (``nothing fails under the pending row narwhal_hst:goals:power_mw: remove the row``) with every goal met. After the views were refreshed and committed and the row was removed, ``rebuilt`` passed in a run of its own, and ``signoff run --only goals,power,placement,bench,size,design`` then passed every goal (``PASS  goals  8 of 8 items passed``; 65,688 cells, 1,088,350 um2, 86.569 mW). A second whole run on the same layout at commit d6906e3 (``signoff run signoff/narwhal_hst.toml -j 7``), with the views committed and ``signoff/pending`` empty, ended in ``SIGNOFF PASS narwhal_hst: 31 passed; not applicable: frozen, levels, faults``.
-- Sign-off reports the power total only. The split into clock, sequential, SRAM and combinational power was not read.
+- The split of sign-off's power into clock, sequential, SRAM and combinational power, which sign-off's report gives beside the total, was not read for this run; the r19 record gives it for the same layout.
 - ``make signoff`` from a clean checkout and the ``--release`` run were not run for release 1.2.

@@ -281,3 +281,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 65,688
      - 1,088,350
      - ``r18_recovery.rst``
+   * - r19
+     - a7e53c0
+     - release 1.2: make signoff from a clean checkout, SIGNOFF PASS, and SIGNOFF PASS with --release; layout equal to r18
+     - +0.459 (sign-off)
+     - 0 (sign-off)
+     - +0.071 (sign-off)
+     - 0
+     - 0 (router)
+     - 65,688 (sign-off)
+     - 1,088,350 (sign-off)
+     - ``r19_release.rst``
