@@ -10,7 +10,7 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 Release 1.1 is signed off and tagged `v1.1` (commit a87528a, run r12, `runs/r12_release.rst`), and stays buildable from its tag. Release 1.0 is tagged `v1.0` (commit 4c8ab57, run r06 after ECO round 1) and is not signed off.
 
-CI (`.ci/run`, which calls `make ci`) passed all eight steps at commit 6f191cf (fresh clone, empty HOME, 8 threads, 9 minutes).
+CI (`.ci/run`, which calls `make ci`) passed all eight steps at commit f74f3a6 (fresh clone, empty HOME, 8 threads, 9 minutes).
 
 ## Targets and results
 
