@@ -8,7 +8,7 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 **Release 1.2 is signed off and tagged `v1.2` (commit a7e53c0).** `make signoff NUM_CORES=6 SIGNOFF_JOBS=8` from a clean checkout of that commit, run r19, ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`, every own check that it runs passed, and it exited with status 0. `signoff run signoff/narwhal_hst.toml --release` on the same output ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`. Both runs saw no lock folder beside the clone, and `signoff lock` at the same commit gave `LOCK PASS`. The run took 2 hours 35 minutes, and its routed base, final netlist, DEF and views equal those of the candidate r18 bit for bit (`runs/r19_release.rst`). Release 1.2 does the same work as release 1.1 with fewer cells and less power, on release 1.1's outline, pins, port budgets, SRAMs and skew schedule: 65,688 placed cells against 79,062, 1,088,350 um2 of cells against 1,210,283, and 86.57 mW against 112.3 mW, so the three goals in `signoff/narwhal_hst.toml` are met and `signoff/pending` is empty. The RTL shares one candidate insert unit among each bank's four zones and clocks the enabled register groups through gates, and the flow shares tie cells, sizes the clock leaves to buf_8, drives long wires with buf_4 repeaters, recovers power after the global route's repair and balances the tree on realistic clock wires (`runs/r13_sizing.rst`, `runs/r14_levers_grt.rst`, `runs/r17_cts_base.rst`, `runs/r18_recovery.rst`). Its views are committed under `views/`.
 
-Release 1.1 is signed off and tagged `v1.1` (commit a87528a, run r12, `runs/r12_release.rst`), and stays buildable from its tag. Release 1.0 is tagged `v1.0` (commit 4c8ab57, run r06 after ECO round 1) and is not signed off.
+Release 1.1 is signed off and tagged `v1.1` (commit a87528a, run r12, `runs/r12_release.rst`), and is built from its tag. Release 1.0 is tagged `v1.0` (commit 4c8ab57, run r06 after ECO round 1) and is not signed off.
 
 CI (`.ci/run`, which calls `make ci`) passed all eight steps at commit f74f3a6 (fresh clone, empty HOME, 8 threads, 9 minutes).
 
