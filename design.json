@@ -48,7 +48,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=random_a",
-      "+test=random_b"
+      "+test=random_b",
+      "+test=ties"
     ]
   },
   "spec": "doc/interface.rst",

@@ -147,7 +147,7 @@ Release 1.2 replaces the sixteen zone insert units by one a bank. A reviewer wit
      - The specification let a bin from outside the list take only the last place. A bin at an equal count and a lower bin index than an entry above the last place then ranked below it, and the list depended on the order of arrival (bin 10 then bin 5, both at 1, gave 10 ahead of 5).
      - serious
      - The rule is stated once for every bin: the updated bin goes to the first rank whose entry it beats, and the entries from there down to its old rank move down, with the last place as the old rank of a bin from outside. The insert logic already compared the key at every rank, so the RTL did not change here.
-     - bench runs against the model (``test=random_a``, ``test=random_b``, ``test=masks``); whether they hold this exact tie was not measured
+     - bench ``test=ties``. It passes on the release 1.2 RTL and fails at zone 0 (10 streamed ahead of 5) with the insert compare changed so that an equal count never overtakes, or so that a bin from outside the list takes only the first empty or the last place
    * - T2
      - The shared select creates paths from each zone's list registers to the other three zones' lists, which can never carry data but are timed with the skew between the zones' gates.
      - minor

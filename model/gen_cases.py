@@ -1511,6 +1511,94 @@ def run_reset_cfg():
     return b
 
 
+# RUN: ties
+
+# Arrival order of coarse bins in one zone, given the bin that reaches the tied count first and the one that
+# ties it later, with the ranks that bins 5 and 10 must hold at frame end (None: out of the list).
+TIE_SCRIPTS = [
+    (lambda early, late: [early, late], (0, 1)),
+    (lambda early, late: [early] * 4 + [late] * 4, (0, 1)),
+    (lambda early, late: [early, late] * 3, (0, 1)),
+    (lambda early, late: [early, early, 20, 20, 30, 30, late, late], (0, 1)),
+    (lambda early, late: [200] * 5 + [100] * 4 + [150, early, late], (2, None)),
+    (lambda early, late: [200] * 5 + [100] * 4 + [early] * 3 + [late] * 3, (2, None)),
+    (lambda early, late: [40] * 6 + [early] * 2 + [late] * 2, (1, 2)),
+    (lambda early, late: [early] * 3 + [20] * 2 + [late] * 3, (0, 1)),
+]
+
+
+def tie_plan():
+    # Every bank gets two zones with bin 10 first and two with bin 5 first, and the two orders of one script
+    # go to neighbouring zones, which lie in different banks.
+    ten_first = [zone for zone in range(nw.ZONES) if ((zone & 3) + (zone >> 2)) % 2 == 0]
+    five_first = [zone for zone in range(nw.ZONES) if ((zone & 3) + (zone >> 2)) % 2 == 1]
+    plan = {}
+    for index, (script, ranks) in enumerate(TIE_SCRIPTS):
+        plan[ten_first[index]] = (script(10, 5), ranks, 10)
+        plan[five_first[index]] = (script(5, 10), ranks, 5)
+    return plan
+
+
+def check_ties(plan, frame):
+    def check(model):
+        seen = set()
+        for entry in model.journal:
+            if entry["kind"] != "close" or entry["frame"] != frame or entry["zone"] not in plan:
+                continue
+            zone = entry["zone"]
+            bins, ranks, early = plan[zone]
+            late = 5 if early == 10 else 10
+            last_hit = {coarse: step for step, coarse in enumerate(bins)}
+            if last_hit[early] > last_hit[late]:
+                raise GenError("ties: zone %d does not tie bin %d after bin %d" % (zone, late, early))
+            counts = entry["counts"]
+            listed = [index for index, _ in entry["candidates"]]
+            got = tuple(listed.index(coarse) if coarse in listed else None for coarse in (5, 10))
+            if counts[5] != counts[10] or counts[5] == 0:
+                raise GenError("ties: zone %d ends with counts %d and %d in bins 5 and 10" % (
+                    zone, counts[5], counts[10]))
+            if got != ranks:
+                raise GenError("ties: zone %d (bin %d first) lists %r, so bins 5 and 10 rank %r instead of %r" % (
+                    zone, early, entry["candidates"], got, ranks))
+            seen.add(zone)
+        if seen != set(plan):
+            raise GenError("ties: frame %d closes no list for zones %r" % (frame, sorted(set(plan) - seen)))
+    return check
+
+
+def run_ties():
+    b = Builder("ties", 97)
+    b.init()
+    b.marker(250)
+    plan = tie_plan()
+
+    # one frame, each zone on one lane in arrival order
+    # Group g holds zones 4g to 4g + 3, one per bank, and takes cycle g of every four, so each cycle offers four
+    # different banks on four different lanes and the zones of one bank meet the shared insert back to back.
+    start = 320
+    first = start + 10
+    b.start(start)
+    last = first
+    for zone, (bins, _, _) in plan.items():
+        group = zone >> 2
+        lane = ((zone & 3) + group) & 3
+        for step, coarse in enumerate(bins):
+            cycle = first + 4 * step + group
+            b.word(cycle, lane, zone, tm(coarse, (7 * step + 3 * zone) % 32))
+            last = max(last, cycle)
+
+    # marker after the last count, so the slots are placed from the tied lists
+    mark = last + 20
+    b.marker(mark)
+    end = mark + 40
+    b.end(end)
+    t = b.ev(end + READOUT_GAP, "wait_frames")
+    t = b.counters(t)
+    b.read(t, nw.STATUS)
+    b.checks.append(check_ties(plan, 1))
+    return b
+
+
 # RUNS: random
 
 def run_random(name, seed):
@@ -1588,6 +1676,7 @@ RUNS = {
     "random_a": lambda: run_random("random_a", 101),
     "random_b": lambda: run_random("random_b", 202),
     "workload": run_workload,
+    "ties": run_ties,
 }
 
 
