@@ -114,6 +114,13 @@ Histograms
 
 Every counted timestamp adds one to the coarse bin of its zone. Coarse counts are 16 bits and saturate at 65535. Updates of one bin, or of the two bins of one SRAM word, in any order and at any spacing, all land, so a bin's count is exactly the number of its counted timestamps (up to saturation).
 
+Saturation report
+~~~~~~~~~~~~~~~~~
+
+New in release 1.3. Each zone has a saturation flag. The flag is set when a counted timestamp finds its coarse bin already at 65535, that is, when a count is lost, in any bin of the zone. Masked bins are counted and can set the flag like any other. A fine bin never counts more than its coarse bin, so a lost fine count always comes with a lost coarse count. The flags are cleared at frame open and by a core reset, and they cannot be read directly.
+
+When the last beat of a frame record is taken on a ``clk_core`` edge, the sixteen flags are copied into ``SATURATED`` (bit z for zone z) on the next ``clk_core`` edge. The first ``clk_cfg`` edge after the copy, one or two ``clk_core`` cycles later, sets ``IRQ_STATUS`` bit 0 (``FRAME_DONE``) and, if any bit of the new copy is set, bit 5 (``SATURATED``), and ``cfg_irq`` follows these bits as stated under Registers. Updates that leave the lane FIFOs while the frame is open land during the drain, before the stream starts, so the copy includes every count of the frame. ``SATURATED`` keeps its value until the next copy or core reset.
+
 Candidates
 ~~~~~~~~~~
 
@@ -224,7 +231,7 @@ Fine beat ``j`` (0 to 511) carries words ``2m`` (bits 31:0) and ``2m + 1`` (bits
 Registers
 ---------
 
-Registers are 32 bits at word-aligned byte addresses. Write strobes select bytes. Reads of unlisted addresses return zero and writes to them are ignored, both with OKAY. Counters are 32 bits, wrap, live in the ``clk_core`` domain, and are cleared by a core reset and by the ``CLEAR_COUNTERS`` command. Read-only and command registers ignore writes of other fields.
+Registers are 32 bits at word-aligned byte addresses, and read data is taken on the ``clk_cfg`` edge that accepts the read address. Write strobes select bytes. Reads of unlisted addresses return zero and writes to them are ignored, both with OKAY. Counters are 32 bits, wrap, live in the ``clk_core`` domain, and are cleared by a core reset and by the ``CLEAR_COUNTERS`` command. Read-only and command registers ignore writes of other fields.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +245,7 @@ Registers are 32 bits at word-aligned byte addresses. Write strobes select bytes
      - ``ID``
      - RO
      - 
-     - [31:16] 0x4E48, [15:8] ``NCAND``, [7:0] 0x01 (0x4E480301 at ``NCAND`` = 3)
+     - [31:16] 0x4E48, [15:8] ``NCAND``, [7:0] revision, 0x02 in release 1.3 and 0x01 before (0x4E480302 at ``NCAND`` = 3)
    * - 0x004
      - ``STATUS``
      - RO
@@ -253,7 +260,7 @@ Registers are 32 bits at word-aligned byte addresses. Write strobes select bytes
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] ``FRAME_DONE``, [1] ``FRAME_LOST``, [2] ``SEQ_ERROR``, [3] ``OVERFLOW``, [4] ``READBACK_ERROR``
+     - [0] ``FRAME_DONE``, [1] ``FRAME_LOST``, [2] ``SEQ_ERROR``, [3] ``OVERFLOW``, [4] ``READBACK_ERROR``, [5] ``SATURATED`` (new in release 1.3)
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -309,6 +316,11 @@ Registers are 32 bits at word-aligned byte addresses. Write strobes select bytes
      - RO
      - 0
      - markers read while the current or last frame was open
+   * - 0x0AC
+     - ``SATURATED``
+     - RO
+     - 0
+     - [15:0] bit z set if zone z lost a coarse count in the last frame streamed to its end (new in release 1.3)
    * - 0x100
      - ``READBACK_ADDR``
      - RW
@@ -320,7 +332,9 @@ Registers are 32 bits at word-aligned byte addresses. Write strobes select bytes
      - 0
      - [15:0] count, [16] busy, [17] error
 
-``cfg_irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``FRAME_DONE`` is set when a frame record has been streamed to its last beat, ``OVERFLOW`` when any lane FIFO drops a timestamp, and ``READBACK_ERROR`` when a read-back ends in error.
+``cfg_irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``FRAME_DONE`` is set when a frame record has been streamed to its last beat, ``OVERFLOW`` when any lane FIFO drops a timestamp, ``READBACK_ERROR`` when a read-back ends in error, and ``SATURATED`` together with ``FRAME_DONE`` when the frame just streamed lost a coarse count in any zone.
+
+``SATURATED`` lives in the ``clk_core`` domain like the counters. A core reset clears it, and a cfg reset and ``CLEAR_COUNTERS`` leave it unchanged.
 
 Coarse read-back
 ~~~~~~~~~~~~~~~~
@@ -340,9 +354,9 @@ Each reset is asserted asynchronously and released on the domain's own clock thr
    * - ``rst_tdc_n``
      - All four lane FIFOs are flushed on both sides and the marker barrier is cleared. After release each lane drops its timestamps (``DROP_IDLE``) until it reads its first marker, so every lane restarts at the same shot. Frame state, histograms, counters and registers are kept.
    * - ``rst_core_n``
-     - The lane FIFOs are flushed on both sides through one synchronizer into ``clk_tdc``, so all lanes leave the flush on the same edge and restart at the same marker. Frame state returns to clearing, an open frame or a stream in progress is abandoned without ``dsp_last``, counters and the frame number return to zero, and the coarse histograms, candidates and fine windows are cleared. A start that arrives during the clear, in the first cycle after release or later, is held and the frame opens when the clear ends. Registers keep their values. A pending read-back ends in error.
+     - The lane FIFOs are flushed on both sides through one synchronizer into ``clk_tdc``, so all lanes leave the flush on the same edge and restart at the same marker. Frame state returns to clearing, an open frame or a stream in progress is abandoned without ``dsp_last``, counters and the frame number return to zero, and the coarse histograms, candidates and fine windows are cleared. A start that arrives during the clear, in the first cycle after release or later, is held and the frame opens when the clear ends. Registers keep their values. A pending read-back ends in error. The saturation flags and ``SATURATED`` clear, so an abandoned stream neither copies the flags nor sets ``IRQ_STATUS`` bit 5 (release 1.3).
    * - ``rst_cfg_n``
-     - Registers return to their reset values and ``IRQ_STATUS`` clears. A running frame continues with the offsets and masks copied at its start. A command is never repeated or lost by a reset of either domain: a ``CLEAR_COUNTERS`` written once clears the counters exactly once, unless the core is in reset when it is written.
+     - Registers return to their reset values and ``IRQ_STATUS`` clears, bit 5 and its enable too. The saturation flags and ``SATURATED`` are kept. A copy whose held event is sampled by a ``clk_cfg`` edge after the cfg reset synchronizer has released sets its ``IRQ_STATUS`` bits, and an earlier one sets none, as for ``FRAME_DONE`` (release 1.3). A running frame continues with the offsets and masks copied at its start. A command is never repeated or lost by a reset of either domain: a ``CLEAR_COUNTERS`` written once clears the counters exactly once, unless the core is in reset when it is written.
 
 Requests that meet
 ------------------
@@ -370,3 +384,17 @@ Requests that meet
      - consumed, with no retarget and no shot counted
    * - a read-back while the bank updates
      - served in a cycle in which the bank starts no update; it may or may not see updates still in flight
+   * - a bin at 65534 updated in two consecutive cycles (release 1.3)
+     - the first update lands 65535 and loses nothing; the second finds 65535 through forwarding and sets the zone's flag
+   * - a lost count in either bin of one SRAM word (release 1.3)
+     - only the half being updated is tested; a neighbour at 65535 sets nothing
+   * - a read of ``SATURATED`` accepted on the ``clk_cfg`` edge at which the copy is made (release 1.3)
+     - returns the value before the copy; a read accepted on any later edge returns the new value
+   * - a write of 1 to ``IRQ_STATUS`` bit 5 on the edge at which the bit is set (release 1.3)
+     - the bit is set, as for every ``IRQ_STATUS`` bit: a set wins over a clear in the same cycle
+   * - ``seq_frame_end`` while an update is still in the pipeline (release 1.3)
+     - the update lands during the drain, and a lost count sets its flag before the copy
+   * - a frame lost because its start was cancelled (release 1.3)
+     - the cancelled frame opens and streams nothing, so it changes neither the flags, ``SATURATED`` nor ``IRQ_STATUS`` bit 5. A record that is still draining or streaming when the start and end arrive is finished and makes its own copy at its ``FRAME_DONE``
+   * - a core reset asserted after the last beat of a record is taken and before the ``clk_cfg`` edge that samples the held ``FRAME_DONE`` event (release 1.3)
+     - the order is free: ``IRQ_STATUS`` bit 0, with bit 5 if the new copy has a bit set, is either set as for a finished record or not set at all, and ``SATURATED`` reads zero from the first ``clk_core`` edge after the reset is asserted

@@ -151,6 +151,18 @@ Each step of ``NCAND`` adds six candidate beats, so ``NCAND`` above 4 would need
 
 Configuration is written on ``clk_cfg`` and copied into ``clk_core`` shadow registers at frame open. ``clk_cfg`` is ``clk_core`` divided by two with aligned rising edges, so the paths between the two domains are timed at the core period and need no synchronizer. A command from ``clk_cfg`` is a toggle that the core compares with its own copy, so that the core sees it exactly once. Core events are held for two core cycles so that ``clk_cfg`` samples them. Every flop on these crossings is reset synchronously in its own clock, so a reset of either domain changes it only on a clock edge and the crossing stays timed. While either domain is in reset the core's copy of each toggle follows the toggle, so a reset never makes a command edge.
 
+Saturation report
+-----------------
+
+New in release 1.3. A coarse bin that reaches 65535 stays there, so a peak that clips looks flat to the DSP. Each zone therefore has a flag that records a lost count, and software reads the flags of the last frame in ``SATURATED``, with an interrupt in ``IRQ_STATUS`` bit 5.
+
+- The loss is detected in C5 from registered data. C4 registers bit 0 of the old count (``c5_low``) beside the new count, and a valid C5 update whose new count is 65535 with that bit set started from 65535, since one that started from 65534 has it clear (``c5_lost``). The old count is taken after forwarding, so the test is exact for a bin updated in consecutive cycles. The SRAM read path, from DOUT to the capture flops, gains no logic, and the C4 mux gains one load on one bit.
+- Sixteen flags in ``nw_cfg_regs`` on the free-running ``clk_core`` record the lost counts. Zone z lives only in bank z[1:0], so its flag has one source, that bank's ``c5_lost`` in a cycle in which ``c5_addr[8:7]`` equals z[3:2]. ``c5_lost`` includes the C5 valid, which is reset with the core and clears before the bank's pipeline gate stops, so a stopped or reset pipeline never sets a flag. The flags clear at frame open.
+- With the last beat taken on ``clk_core`` edge 0, the readout's ``frame_done`` is high from edge 0 to edge 1, and the flags are copied into the 16-bit ``SATURATED`` register, also on ``clk_core``, on edge 1. Every update of the frame has landed by then, because the stream starts only after the drain. A held start can open the next frame in the cycle of the copy. The copy then still takes the old flags, because the flags clear and ``SATURATED`` loads on the same edge.
+- ``IRQ_STATUS`` bit 5 is set on ``clk_cfg`` by the held ``FRAME_DONE`` event and any bit of ``SATURATED``. The held event rises on edge 1, with the copy, and falls on edge 3, so whichever of edges 2 and 3 is a ``clk_cfg`` edge samples the event and reads the new copy. ``SATURATED`` must never load after the held event rises, because that cfg edge would then set bit 5 from the previous frame's copy. Like the counters, ``SATURATED`` is read by the cfg read mux across the timed ``clk_core`` to ``clk_cfg`` crossing and reset synchronously. The read data register samples the mux on the ``clk_cfg`` edge that accepts the read address.
+
+The flags, ``SATURATED`` and the four ``c5_low`` bits are 36 new flops on ``clk_core``, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` gain one bit each on ``clk_cfg``, 38 flops in all. The new flops are scan flops. The ECO stitches each into a chain beside a placement neighbour on the same clock net, so that no chain gains a domain crossing without a lockup latch, and spreads them over the eight chains so that they stay within a few flops of each other. The zone bits ``c5_addr[8:7]`` also select the list in the count loop, so the zone decode is placed at the C5 registers and only the four one-hot lost signals of a bank cross to the spine.
+
 Memories
 --------
 
@@ -254,7 +266,7 @@ Budgets
    * - item
      - budget
    * - cells
-     - about 66,400 synthesized and 79,000 placed at NCAND = 3
+     - first plan: about 66,400 synthesized and 79,000 placed at NCAND = 3; release 1.2: 55,207 synthesized and 65,688 placed (run r19); release 1.3 adds at most 600 placed cells to release 1.2 by ECO
    * - SRAM read, slow corner
      - 8.333 - 0.25 uncertainty - 6.70 x 1.05 DOUT - 0.30 capture setup - 0.18 OCV on the unshared clock branches = 0.57 ns for wire, plus at least 0.25 ns from the SRAM offset after its tolerance
    * - count loop, slow corner
@@ -283,3 +295,5 @@ Release 1.2 changed the RTL for area and power, with the bench locked and the fu
 - The zone lists and slots, the lane FIFO entries, the bank queue entries, the configuration fields on ``clk_cfg`` and the core's shadow copies are clocked through gates of their own instead of holding their value through a mux on every bit.
 
 The synthesized netlist fell from 66,504 to 55,207 cells with the flow's settings. The locked bench passes all eleven runs on the new RTL, coverage is 99.8% of lines and 98.8% of branches, and the mutation check catches 28 of 30 and 18 of 20 mutants.
+
+Release 1.3 adds the saturation report as a functional ECO on release 1.2's routed layout. The RTL, model and bench of release 1.2 stay as they are in the tree, so that the flow still rebuilds release 1.2's database. The change is a patch in ``eco/`` that the Makefile applies to a copy, and a scripted stage that copies the changed registers' logic from the copy's synthesis into release 1.2's final database. The design review's last section covers the change.
