@@ -101,6 +101,72 @@ endef
 $(eval $(call eco_round,base,eco))
 $(eval $(call eco_round,eco,eco2))
 
+# RELEASE 1.3: SATURATION REPORT
+# Release 1.2's RTL, model and bench stay in the tree, so that the rules above still rebuild its
+# database. eco/saturation.patch changes a copy of them, whose synthesis (variant sat) gives the cells
+# that flow/eco_saturation.tcl grafts onto release 1.2's final database, as the variant sat.
+ECO_DIR = build/eco
+ECO_COPY = $(ECO_DIR)/copy
+ECO_PATCH = eco/saturation.patch
+SAT_RESULTS = $(RESULTS_ROOT)/sat
+SAT_START = $(RESULTS_ROOT)/eco
+STDCELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS = $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+.PHONY: eco-copy eco-synth sat
+
+# The copy is written in a scratch folder and synchronized by content, so that unchanged files keep
+# their dates.
+eco-copy:
+	rm -rf $(ECO_DIR)/copy.new
+	mkdir -p $(ECO_DIR)/copy.new $(ECO_COPY)
+	cp -r rtl tb model tests design.json $(ECO_DIR)/copy.new/
+	patch -s -d $(ECO_DIR)/copy.new -p1 <$(ECO_PATCH)
+	cd $(ECO_DIR)/copy.new && python3 model/nw_model.py && python3 model/gen_cases.py >/dev/null
+	python3 scripts/eco_design.py $(ECO_DIR)/copy.new/design.json $(ECO_COPY) >$(ECO_DIR)/design.json.new
+	mv $(ECO_DIR)/design.json.new $(ECO_DIR)/copy.new/design.json
+	rsync -rc --delete $(ECO_DIR)/copy.new/ $(ECO_COPY)/
+	rm -rf $(ECO_DIR)/copy.new
+
+eco-synth: eco-copy
+	$(MAKE) synth FLOW_VARIANT=sat RTL_DIR=$(ECO_COPY)/rtl
+
+# Both netlists flattened with the database's level separator, and the term netlist
+$(ECO_DIR)/%_flat.json: $(RESULTS_ROOT)/%/1_2_yosys.v
+	yosys -q -p "$(foreach lib,$(STDCELL_LIB) $(SRAM_LIBS),read_liberty -lib $(lib);) read_verilog $<; \
+		hierarchy -top narwhal_hst; setattr -mod -unset keep_hierarchy; flatten -separator /; write_json $@"
+
+$(ECO_DIR)/terms.json: eco/saturation_terms.sv
+	yosys -q -p "read_liberty -lib $(STDCELL_LIB); read_verilog -sv $<; synth -top saturation_terms -flatten; \
+		abc -liberty $(STDCELL_LIB); opt_clean -purge; write_json $@"
+
+$(ECO_DIR)/graft.tcl: $(ECO_DIR)/sat_flat.json $(ECO_DIR)/base_flat.json $(ECO_DIR)/terms.json \
+		eco/saturation_terms.csv scripts/eco_graft.py
+	python3 scripts/eco_graft.py --new $(ECO_DIR)/sat_flat.json --old $(ECO_DIR)/base_flat.json \
+		--terms $(ECO_DIR)/terms.json --terms-map eco/saturation_terms.csv --tcl $@ --report $(ECO_DIR)/graft.txt
+
+SAT_INPUTS = flow/eco_saturation.tcl flow/eco_scan.tcl flow/eco_antennas.tcl flow/parasitics.tcl \
+	flow/fastroute.tcl constraints/func.sdc constraints/crossings.sdc
+$(SAT_RESULTS)/sat_inputs.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum $(SAT_INPUTS) >$@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Sign-off's parasitics of release 1.2's layout time the start nets while the graft is repaired.
+PRE_SAT = build/signoff/pre_sat/parasitics
+$(PRE_SAT)/slow_1p08V_125C.spef $(PRE_SAT)/fast_1p32V_m40C.spef &: $(SAT_START)/6_final.odb
+	signoff run signoff/narwhal_hst.toml -D variant=eco --only parasitics -j $(NUM_CORES) --out build/signoff/pre_sat
+
+sat: eco-synth $(SAT_RESULTS)/6_final.gds
+$(SAT_RESULTS)/6_final.gds $(SAT_RESULTS)/5_route.odb $(SAT_RESULTS)/6_final.odb &: $(SAT_START)/6_final.odb \
+		$(PRE_SAT)/slow_1p08V_125C.spef $(ECO_DIR)/graft.tcl $(SAT_RESULTS)/sat_inputs.sha256
+	cp $(SAT_START)/6_final.odb $(SAT_RESULTS)/5_3_base.odb
+	cp $(SAT_START)/6_final.sdc $(SAT_RESULTS)/5_3_base.sdc
+	$(ORFS_VARIANT)sat run RUN_SCRIPT=$(CURDIR)/flow/eco_saturation.tcl RUN_LOG_NAME_STEM=5_eco \
+		ECO_SPEF="$(call ECO_SPEF,sat)" ECO_GRAFT_TCL=$(abspath $(ECO_DIR)/graft.tcl)
+	$(ORFS_VARIANT)sat run RUN_SCRIPT=$(CURDIR)/flow/eco_antennas.tcl RUN_LOG_NAME_STEM=5_eco_antennas
+	$(ORFS_VARIANT)sat do-finish do-gds
+
 # WIRE ESTIMATES
 # flow/parasitics.tcl is generated: the flow's wire values fitted to sign-off's extraction of a routed
 # layout (FIT_VARIANT, with sign-off's parasitics and layout export of it in FIT_SIGNOFF).
@@ -124,7 +190,7 @@ wire-rc-fit:
 # own with its corner's parasitics, since with several corners loaded the fast view would take the
 # slow clock-to-output delays.
 VIEWS ?= build/views
-VIEWS_VARIANT ?= eco
+VIEWS_VARIANT ?= sat
 VIEWS_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(VIEWS_VARIANT)
 VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_CORNERS = slow typ fast
@@ -138,7 +204,7 @@ C_UNIT_slow = 1.12
 C_UNIT_typ = 1
 C_UNIT_fast = 0.88
 # Rule prerequisites are expanded where the rule is read, so the lists come first.
-VIEWS_LAYOUT_NAME ?= run r18 after ECO round 1
+VIEWS_LAYOUT_NAME ?= run r21, release 1.3
 VIEWS_HANDOFF = $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner).sdc))
 VIEWS_FILES = $(addprefix $(VIEWS)/,narwhal_hst.gds narwhal_hst.lef narwhal_hst.v narwhal_hst_physical.v \
 	$(foreach corner,$(VIEWS_CORNERS),narwhal_hst_$(corner).spef narwhal_hst_$(corner).lib) \
@@ -247,18 +313,23 @@ views-sdc-check:
 	grep -q "^FAIL  budget  .* clk_core " $(VIEWS)/work/handoff_wrong_pin.log
 
 # SIGN-OFF
-# Rebuilds the block to GDS, runs the sign-off command and the project's own checks.
-SIGNOFF_OUT ?= build/signoff/narwhal_hst
+# Rebuilds release 1.2 to GDS and release 1.3's ECO on it, runs the sign-off command on both
+# configurations side by side, and the project's own checks on release 1.3's layout.
+SIGNOFF_OUT ?= build/signoff/narwhal_hst-sat
+SIGNOFF_OUT_1_2 ?= build/signoff/narwhal_hst
 # Sign-off only reads the layout, so its thread count can differ from the flow's.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 .PHONY: signoff own-checks
-# The own checks run whatever the verdict, and the target then fails if sign-off failed. Sign-off has a
-# line of its own, since make -n runs every line that calls make.
+# The own checks run whatever the verdicts, and the target then fails if either sign-off failed.
+# Sign-off has lines of its own, since make -n runs every line that calls make.
 signoff: views
-	signoff run signoff/narwhal_hst.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) -v >build/signoff.log 2>&1; \
-		echo $$? >build/signoff.status; tail -n 60 build/signoff.log
+	(signoff run signoff/narwhal_hst.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_1_2) -v >build/signoff_1_2.log 2>&1; \
+		echo $$? >build/signoff_1_2.status) & \
+	(signoff run signoff/narwhal_hst_sat.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) -v >build/signoff.log 2>&1; \
+		echo $$? >build/signoff.status) & \
+	wait; tail -n 5 build/signoff_1_2.log; tail -n 60 build/signoff.log
 	$(MAKE) own-checks
-	exit $$(cat build/signoff.status)
+	exit $$(( $$(cat build/signoff_1_2.status) | $$(cat build/signoff.status) ))
 
 own-checks:
 	scripts/xcheck.sh --self-test
