@@ -363,7 +363,37 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      for addr in read_only:
          t = b.write(t, addr, 0xFFFFFFFF)
      t = b.reads(t, read_only)
-@@ -1217,6 +1264,75 @@
+@@ -980,6 +1027,29 @@
+     t = b.write(t, nw.COMMAND, 0x1, 0x1)
+     t = b.counters(t + 10)
+     t = b.reads(t, [nw.IRQ_STATUS, nw.STATUS])
++    t = b.irq(t)
++
++    # frame 4: bins at 65535, nothing lost
++    # interrupt on SATURATED only
++    t = b.write(t, nw.IRQ_STATUS, 0x3F)
++    t = b.write(t, nw.IRQ_ENABLE, 0x20)
++
++    # Banks 0 and 2 take their last count from a forwarded word and update the word neighbour in the next cycle,
++    # banks 1 and 3 read it from the SRAM after a gap and update the neighbour four cycles later.
++    lanes = [repeat(4, 50, 9, 65535) + repeat(4, 51, 20, 24),
++             repeat(9, 171, 3, 65534) + repeat(9, 90, 0, 3) + repeat(9, 171, 3, 1) + repeat(9, 90, 0, 3)
++             + repeat(9, 170, 12, 24),
++             repeat(14, 233, 27, 65535) + repeat(14, 232, 6, 24),
++             repeat(3, 18, 15, 65534) + repeat(3, 140, 8, 3) + repeat(3, 18, 15, 1) + repeat(3, 140, 8, 3)
++             + repeat(3, 19, 30, 24)]
++    tail = saturation_frame(b, t + 40, lanes)
++    end = tail + nw.GUARD_END
++    b.end(end)
++    b.checks.append(check_saturation(4, set(), [(4, 50), (9, 171), (14, 233), (3, 18)]))
++
++    # SATURATED and bit 5 clear
++    t = b.ev(end + READOUT_GAP, "wait_frames")
++    t = b.reads(t, [nw.SATURATED, nw.IRQ_STATUS])
+     b.irq(t)
+     return b
+ 
+@@ -1217,6 +1287,75 @@
      t = b.read(t, nw.IRQ_STATUS)
      t = b.irq(t)
      t = b.write(t, nw.IRQ_STATUS, 0x08)
@@ -439,7 +469,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      b.irq(t + 4)
      return b
  
-@@ -1328,7 +1444,25 @@
+@@ -1328,7 +1467,25 @@
      t = b.ev(start + 240 + READOUT_GAP, "wait_frames")
      t = b.counters(t)
  
@@ -466,7 +496,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      start = t + 40
      b.ready(start - 10, "credit", 100)
      scripted_frame(b, start, [start + 50, start + 130], [other(), other(), other()], start + 240)
-@@ -1348,11 +1482,12 @@
+@@ -1348,11 +1505,12 @@
      release = t + 20
      b.ev(release, "core_release", strict=True, start=True, phase=0)
      b.read(None, nw.READBACK_DATA)
@@ -480,7 +510,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      first = release + 280
      t = b.reads(first - 10, [nw.STATUS, nw.READBACK_DATA])
      marks = [first, first + 100]
-@@ -1370,7 +1505,7 @@
+@@ -1370,7 +1528,7 @@
      t = b.counters(t + 100)
      t = b.reads(t, [nw.IRQ_STATUS, nw.LANE_OFFSET])
  
@@ -489,7 +519,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      start = t + 40
      b.start(start)
      b.marker(start + 20)
-@@ -1386,7 +1521,7 @@
+@@ -1386,7 +1544,7 @@
      t = b.counters(release + 100)
      t = b.reads(t + 200, [nw.STATUS, nw.DROP_IDLE])
  
@@ -498,7 +528,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      start = t + 40
      b.marker(start - 30)
      b.sc.group("cut", 100)
-@@ -1411,7 +1546,7 @@
+@@ -1411,7 +1569,7 @@
      t = b.counters(t)
      t = b.ready(t, "high")
  

@@ -1,4 +1,4 @@
-# Usage: ODB=design.odb BOXES=out.txt openroad -exit -no_init scripts/layout_boxes.tcl
+# Usage: ODB=design.odb BOXES=out.txt [START_CELLS=names.txt] openroad -exit -no_init scripts/layout_boxes.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set out [open $::env(BOXES) w]
@@ -20,9 +20,23 @@ set units {
   {u_cfg_regs*} control
   {u_rst_*} control
 }
+# After an ECO, every cell that its start database lacks is drawn on top of the units.
+set start [dict create]
+if {[info exists ::env(START_CELLS)]} {
+  set stream [open $::env(START_CELLS)]
+  foreach name [split [read $stream] \n] {
+    if {$name ne ""} { dict set start $name 1 }
+  }
+  close $stream
+}
+set added_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$inst isPlaced]} continue
+  if {[dict size $start] && ![dict exists $start [$inst getName]] && ![$master isFiller]} {
+    lappend added_boxes [$inst getBBox]
+    continue
+  }
   if {[string match *fill* [$master getName]]} continue
   set kind other
   if {[$master isBlock]} {
@@ -37,6 +51,9 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach box $added_boxes {
+  puts $out "added [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]

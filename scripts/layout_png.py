@@ -18,6 +18,7 @@ style = [
     ("fine", "fine update", 0x0ca678, 0x0ca678, 0),
     ("readout", "readout", 0xc2255c, 0xc2255c, 0),
     ("control", "frame control and registers", 0x495057, 0x495057, 0),
+    ("added", "cells added by the ECO", 0x000000, 0x000000, 0),
     ("pin", "pins", 0xd01010, 0xd01010, 0),
     ("legend", None, 0x000000, 0x000000, 0),
 ]
@@ -33,7 +34,7 @@ for line in open(os.environ["BOXES"]):
     box = db.Box(*map(int, xy))
     if kind == "outline":
         outline = box
-    if kind == "pin":
+    if kind in ("pin", "added"):
         box = box.enlarged(3000, 3000)
     canvas.shapes(layers[kind]).insert(box)
 if outline is None:
