@@ -42,6 +42,10 @@ set start_insts [dict create]
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] 1
 }
+# Start cells, for the run record and its picture
+set stream [open $::env(RESULTS_DIR)/eco_start_cells.txt w]
+puts $stream [join [dict keys $start_insts] \n]
+close $stream
 
 remove_fillers
 if {![grt::have_routes]} {
@@ -326,14 +330,19 @@ foreach inst $new_insts {
     if {[dict exists $new_nets [$net getName]] || [string match eco_sat_tie_net_* [$net getName]]} continue
     if {[[$iterm getMTerm] getName] in {CLK SCE}} continue
     lassign [center $inst] x y
+    # Copies with room under the fanout limit come first.
     set best $net
-    set best_distance 1e18
+    set best_key {1 1e18}
     foreach candidate [tree_nets $net] {
       set driver [$candidate getFirstOutput]
       if {$driver eq "NULL"} continue
+      set full [expr {[llength [$candidate getITerms]] - 1 >= 8}]
       lassign [center [$driver getInst]] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$distance < $best_distance} { lassign [list $candidate $distance] best best_distance }
+      set key [list $full [expr {abs($dx - $x) + abs($dy - $y)}]]
+      if {[lindex $key 0] < [lindex $best_key 0] ||
+          ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+        lassign [list $candidate $key] best best_key
+      }
     }
     if {$best ne $net} {
       $iterm disconnect
@@ -345,17 +354,34 @@ foreach inst $new_insts {
 puts "ECO graft: $rehomed inputs moved to a nearer copy of their net"
 
 # TAP BUFFERS
-# An existing net whose grafted loads lie far from its driver gets a buffer beside the driver, which
-# drives those loads on a net of its own. The existing net then gains one short stub, and repair has
-# no reason to buffer or resize the start cells on it.
+# An existing net takes its grafted loads through a buffer beside its driver when they lie far from
+# it, when the driver has less than a nanosecond of setup slack, or when they would lift the net over
+# Liberty's fanout limit of eight. The existing net then gains one short stub, so the count loop,
+# whose zone select the lost count decode reads, keeps its timing, and repair has no reason to buffer
+# or resize start cells. Where the net already drives eight pins, the loads with the most setup slack
+# move behind the buffer too.
+estimate_parasitics -placement
+foreach {corner spef} $::env(ECO_SPEF) {
+  read_spef -corner $corner $spef
+}
+proc pin_slack {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} { return 1e9 }
+  set slack [get_property $pin slack_max]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
 set tap_count 0
+set moved_loads 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $new_nets [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
-  set grafted [lmap iterm [$net getITerms] {
-    expr {[$iterm isInputSignal] && [dict exists $is_new [[$iterm getInst] getName]] ? $iterm : [continue]}
-  }]
+  set grafted {}
+  set existing {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[dict exists $is_new [[$iterm getInst] getName]]} { lappend grafted $iterm } else { lappend existing $iterm }
+  }
   if {[llength $grafted] == 0} continue
   lassign [center [$driver getInst]] dx dy
   set far 0
@@ -363,13 +389,24 @@ foreach net [$block getNets] {
     lassign [center [$iterm getInst]] x y
     set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
   }
-  if {$far < 150000} continue
+  set slack [pin_slack $driver]
+  if {$far < 150000 && $slack >= 1.0 && [llength $existing] + [llength $grafted] <= 8} continue
   set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_sat_tap_$tap_count"]
   set tap_net [odb::dbNet_create $block "eco_sat_tap_net_$tap_count"]
   incr tap_count
   [$tap findITerm A] connect $net
   [$tap findITerm X] connect $tap_net
-  foreach iterm $grafted {
+  set behind $grafted
+  if {[llength $existing] >= 8} {
+    set ranked [lsort -real -decreasing -index 0 [lmap iterm $existing { list [pin_slack $iterm] $iterm }]]
+    foreach entry [lrange $ranked 0 [expr {[llength $existing] - 8}]] {
+      lassign $entry load_slack iterm
+      if {$load_slack < 1.0} { error "ECO tap: [$net getName] drives [llength $existing] pins and none can wait" }
+      lappend behind $iterm
+      incr moved_loads
+    }
+  }
+  foreach iterm $behind {
     $iterm disconnect
     $iterm connect $tap_net
   }
@@ -379,6 +416,7 @@ foreach net [$block getNets] {
   dict set is_new [$tap getName] 1
   dict set new_nets [$tap_net getName] $tap_net
 }
+puts "ECO graft: $moved_loads existing loads moved behind tap buffers"
 puts "ECO graft: $tap_count tap buffers"
 
 # SCAN STITCH
@@ -410,6 +448,7 @@ dict for {name master} $start_masters {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "ECO repair removed the start cell $name" }
   if {[[$inst getMaster] getName] ne $master} {
+    puts "ECO repair: $name set back from [[$inst getMaster] getName] to $master"
     $inst swapMaster [$db findMaster $master]
     incr restored
   }
@@ -421,6 +460,8 @@ if {$restored} {
     read_spef -corner $corner $spef
   }
   report_worst "with start masters"
+  repair_timing -hold -hold_margin 0.06 -verbose
+  report_worst "after hold repair"
 }
 
 foreach inst [$block getInsts] {
