@@ -320,6 +320,9 @@ SIGNOFF_OUT_1_2 ?= build/signoff/narwhal_hst
 # Sign-off only reads the layout, so its thread count can differ from the flow's.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 .PHONY: signoff own-checks
+# Release 1.3's ECO stitches 38 flops into release 1.2's chains of 1,035 and 1,036 without restitching
+# them, and only its two clk_cfg flops can join chain 0, so the chains may differ by four flops.
+SCAN_SPREAD ?= 4
 # The own checks run whatever the verdicts, and the target then fails if either sign-off failed.
 # Sign-off has lines of its own, since make -n runs every line that calls make.
 signoff: views
@@ -334,7 +337,7 @@ signoff: views
 own-checks:
 	scripts/xcheck.sh --self-test
 	$(MAKE) check-gds-extent
-	scripts/scan_shift.sh $(SIGNOFF_OUT)/layout/final.v
+	SCAN_SPREAD=$(SCAN_SPREAD) scripts/scan_shift.sh $(SIGNOFF_OUT)/layout/final.v
 	CLOCK_ODB=$(VIEWS_RESULTS)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		openroad -exit -no_init -no_splash -threads 4 scripts/clock_check.tcl
 	$(MAKE) views-check

@@ -354,12 +354,13 @@ foreach inst $new_insts {
 puts "ECO graft: $rehomed inputs moved to a nearer copy of their net"
 
 # TAP BUFFERS
-# An existing net takes its grafted loads through a buffer beside its driver when they lie far from
-# it, when the driver has less than a nanosecond of setup slack, or when they would lift the net over
-# Liberty's fanout limit of eight. The existing net then gains one short stub, so the count loop,
-# whose zone select the lost count decode reads, keeps its timing, and repair has no reason to buffer
-# or resize start cells. Where the net already drives eight pins, the loads with the most setup slack
-# move behind the buffer too.
+# An existing net takes its grafted loads through a buffer beside its driver when its driver has less
+# than 0.5 ns of setup slack or when they would lift the net over Liberty's fanout limit of eight. The
+# existing net then gains one short stub, so the count loop, whose zone select the lost count decode
+# reads, keeps its timing, and repair has no reason to resize start cells. Where the net already drives
+# eight pins, the loads with the most setup slack move behind the buffer too. Run r20 also tapped every
+# net whose grafted loads lay over 150 um away: 71 taps against 17, and 0.15 ns less setup slack on
+# the flow's estimates, since repair buffers a long net better than one tap at its driver.
 estimate_parasitics -placement
 foreach {corner spef} $::env(ECO_SPEF) {
   read_spef -corner $corner $spef
@@ -384,14 +385,9 @@ foreach net [$block getNets] {
   }
   if {[llength $grafted] == 0} continue
   lassign [center [$driver getInst]] dx dy
-  set far 0
-  foreach iterm $grafted {
-    lassign [center [$iterm getInst]] x y
-    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
-  }
   set slack [pin_slack $driver]
-  if {$far < 150000 && $slack >= 1.0 && [llength $existing] + [llength $grafted] <= 8} continue
-  set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_sat_tap_$tap_count"]
+  if {$slack >= 0.5 && [llength $existing] + [llength $grafted] <= 8} continue
+  set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "eco_sat_tap_$tap_count"]
   set tap_net [odb::dbNet_create $block "eco_sat_tap_net_$tap_count"]
   incr tap_count
   [$tap findITerm A] connect $net

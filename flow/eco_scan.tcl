@@ -63,7 +63,7 @@ foreach entry $clock_loads {
     lassign [center $next] nx ny
     lappend candidates [list [expr {abs($nx - $x) + abs($ny - $y)}] $next]
   }
-  # A chain may run one flop longer than the shortest chain that holds flops of this clock.
+  # The shortest chain that holds flops of this clock takes the flop, next to its nearest one.
   set least [tcl::mathfunc::min {*}[lmap candidate $candidates {
     set chain [chain_index [lindex $candidate 1]]
     dict get $added_to $chain
@@ -73,7 +73,7 @@ foreach entry $clock_loads {
     lassign $candidate distance next
     set chain [chain_index $next]
     set count [dict get $added_to $chain]
-    if {$count <= $least + 1} {
+    if {$count == $least} {
       set best [list [list $count $distance] $next $chain]
       break
     }

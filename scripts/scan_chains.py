@@ -18,6 +18,7 @@ def parse_arguments():
     parser.add_argument("--out", required=True, help="folder for chains.txt and scan_shift_tb.sv")
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--high", nargs="+", default=[], help="inputs held at 1 during shift")
+    parser.add_argument("--spread", type=int, default=1, help="largest difference in flops between two chains")
     return parser.parse_args()
 
 
@@ -221,7 +222,7 @@ def main():
     if missing:
         print(f"structure: FAIL, {len(missing)} scan flops on no chain, for example {' '.join(missing[:3])}")
         failures += 1
-    if max(lengths) - min(lengths) > 1:
+    if max(lengths) - min(lengths) > arguments.spread:
         print(f"structure: FAIL, chains from {min(lengths)} to {max(lengths)} flops")
         failures += 1
     print(f"structure: {len(owner)} stages, {sum(lengths)} of {len(scan_flops)} scan flops on {chain_total} chains")

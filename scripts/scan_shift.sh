@@ -56,7 +56,8 @@ yosys -q -l "$out/netlist.log" -p "
   write_json $out/netlist.json" || fail "netlist could not be read, see $out/netlist.log"
 
 python3 scripts/scan_chains.py --netlist "$out/netlist.json" --top $top --out "$out" \
-  --clocks clk_core clk_cfg clk_tdc --high scan_en scan_mode rst_core_n rst_cfg_n rst_tdc_n | tee "$out/structure.log"
+  --clocks clk_core clk_cfg clk_tdc --high scan_en scan_mode rst_core_n rst_cfg_n rst_tdc_n \
+  --spread "${SCAN_SPREAD:-1}" | tee "$out/structure.log"
 structure=${PIPESTATUS[0]}
 [ -f "$out/scan_shift_tb.sv" ] || fail "no testbench written"
 

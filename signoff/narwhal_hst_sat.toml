@@ -6,10 +6,14 @@ design = "build/eco/copy/design.json"
 patience = 4
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The ECO stage grafts the variant sat onto release 1.2's final database.
+[vars]
+variant = "sat"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/narwhal_hst/sat/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/narwhal_hst/sat/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/narwhal_hst/sat/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/narwhal_hst/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/narwhal_hst/$variant/6_final.gds"
 
 # FROZEN LAYOUT
 # The saturation report is grafted onto release 1.2's final database. Its ports, pins, outline, every
@@ -22,8 +26,8 @@ except = [
   "u_bank*/u_coarse/c5_low$_DFF_PN0_",
   "u_cfg_regs/zone_saturated*$_SDFFE_PP0P_",
   "u_cfg_regs/saturated*$_SDFFE_PN0P_",
-  "u_cfg_regs/irq_status?5?$_SDFF_PN0_",
-  "u_cfg_regs/irq_enable?5?$_DFFE_PN0P_",
+  "u_cfg_regs/irq_status*5*$_SDFF_PN0_",
+  "u_cfg_regs/irq_enable*5*$_DFFE_PN0P_",
 ]
 reason = "the 38 flops that the saturation report adds, each a new sink of an existing clock leaf; the patch removes no cell"
 
