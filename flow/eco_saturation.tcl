@@ -354,13 +354,14 @@ foreach inst $new_insts {
 puts "ECO graft: $rehomed inputs moved to a nearer copy of their net"
 
 # TAP BUFFERS
-# An existing net takes its grafted loads through a buffer beside its driver when its driver has less
-# than 0.5 ns of setup slack or when they would lift the net over Liberty's fanout limit of eight. The
-# existing net then gains one short stub, so the count loop, whose zone select the lost count decode
-# reads, keeps its timing, and repair has no reason to resize start cells. Where the net already drives
-# eight pins, the loads with the most setup slack move behind the buffer too. Run r20 also tapped every
-# net whose grafted loads lay over 150 um away: 71 taps against 17, and 0.15 ns less setup slack on
-# the flow's estimates, since repair buffers a long net better than one tap at its driver.
+# An existing net takes its grafted loads through a buffer beside its driver when they lie over 150 um
+# from it, when the driver has less than a nanosecond of setup slack, or when they would lift the net
+# over Liberty's fanout limit of eight. Repair times an existing net on release 1.2's extraction,
+# which lacks the grafted wire, so only a tap keeps that wire on a net that repair estimates. Run r21
+# tapped critical and full nets alone (17 taps against 71) and missed setup by 0.152 ns from
+# cfg_araddr[2], whose input buffer then drove the term logic across the spine unseen. A tap also
+# keeps the count loop, whose zone select the lost count decode reads, at its timing. Where the net
+# already drives eight pins, the loads with the most setup slack move behind the tap too.
 estimate_parasitics -placement
 foreach {corner spef} $::env(ECO_SPEF) {
   read_spef -corner $corner $spef
@@ -385,9 +386,14 @@ foreach net [$block getNets] {
   }
   if {[llength $grafted] == 0} continue
   lassign [center [$driver getInst]] dx dy
+  set far 0
+  foreach iterm $grafted {
+    lassign [center [$iterm getInst]] x y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+  }
   set slack [pin_slack $driver]
-  if {$slack >= 0.5 && [llength $existing] + [llength $grafted] <= 8} continue
-  set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "eco_sat_tap_$tap_count"]
+  if {$far < 150000 && $slack >= 1.0 && [llength $existing] + [llength $grafted] <= 8} continue
+  set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_sat_tap_$tap_count"]
   set tap_net [odb::dbNet_create $block "eco_sat_tap_net_$tap_count"]
   incr tap_count
   [$tap findITerm A] connect $net
