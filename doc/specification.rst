@@ -230,7 +230,7 @@ With every pin within 0.10 ns of its target (the requirement is 0.15 ns) the wor
 Scan
 ----
 
-Eight chains are balanced to within one flop and ordered by placement. A chain crosses clock domains only through a lockup latch (sg13g2_dllrq_1). In the shift mode all three clock ports carry one 25 MHz test clock, ``scan_en`` and ``scan_mode`` are 1, clock gates are enabled through their test input, and reset synchronizers pass the reset port directly. No chain ends on a synchronizer's first stage.
+Eight chains are balanced to within one flop and ordered by placement. Release 1.3's ECO stitches its 38 new flops into these chains without restitching them, each ahead of a neighbour on the same clock in the shortest chain that holds flops of that clock. Chain 0 holds no free-running ``clk_core`` flop and takes only the two ``clk_cfg`` flops, so the chains hold 1,037 and 1,041 flops. A chain crosses clock domains only through a lockup latch (sg13g2_dllrq_1). In the shift mode all three clock ports carry one 25 MHz test clock, ``scan_en`` and ``scan_mode`` are 1, clock gates are enabled through their test input, and reset synchronizers pass the reset port directly. No chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------

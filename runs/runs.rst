@@ -292,3 +292,25 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 65,688 (sign-off)
      - 1,088,350 (sign-off)
      - ``r19_release.rst``
+   * - r20
+     - 40e97cb
+     - release 1.3 ECO on r19's final database, taps on far, critical and full nets; every sign-off check but rebuilt run, goals and frozen fail
+     - +0.250 (sign-off)
+     - 0 (sign-off)
+     - +0.076 (sign-off)
+     - 0
+     - 0 (router)
+     - 66,130 (sign-off)
+     - 1,094,475 (sign-off)
+     - ``r20_eco.rst``
+   * - r21
+     - 06c408e
+     - release 1.3 ECO as r20 with taps on critical and full nets only (17); sign-off of frozen, placement, parasitics, slack, power and goals
+     - -0.152 (sign-off)
+     - -0.152 (sign-off)
+     - +0.075 (sign-off)
+     - 0
+     - 0 (router)
+     - 66,078 (sign-off)
+     - 1,093,900 (sign-off)
+     - ``r21_fewer_taps.rst``
