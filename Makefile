@@ -336,6 +336,7 @@ signoff: views
 
 own-checks:
 	scripts/xcheck.sh --self-test
+	RTL_DIR=$(ECO_COPY)/rtl scripts/xcheck.sh
 	$(MAKE) check-gds-extent
 	SCAN_SPREAD=$(SCAN_SPREAD) scripts/scan_shift.sh $(SIGNOFF_OUT)/layout/final.v
 	CLOCK_ODB=$(VIEWS_RESULTS)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \

@@ -177,149 +177,149 @@ Release 1.3 adds a saturation flag for each zone, its copy into ``SATURATED`` at
      - A bin at 65534 gets two updates whose reads are one cycle apart. The second finds 65534 in its capture flops, takes 65535 forwarded from the C5 write register, writes 65535 and sets ``c5_lost``, while the first loses nothing.
      - none
      - None needed; the specification states that the compare works on the forwarded word, and the interface specification gives this outcome.
-     - bench: bring one bin to 65534, send two of its timestamps that read one cycle apart, and check the count 65535, bit z of ``SATURATED`` and ``IRQ_STATUS`` bit 5.
+     - bench ``test=reset_core`` of the patched copy: zone 10 goes from 65534 to 65535 to lost in consecutive cycles under a four-lane burst
    * - SR2
      - The same with reads two and three cycles apart. The first update is then in C6 or C7 while the second is in C4, and the history register supplies 65535, so one count is lost and flagged.
      - none
      - None needed; the specification states forwarding from C5, C6 and C7 matched on the word address.
-     - bench: repeat S1 with reads two and three cycles apart.
+     - bench ``test=masks`` and ``test=reset_core`` of the patched copy, whose saturating bins take one timestamp every ``clk_tdc`` cycle, so their reads lie one or two core cycles apart; no case places them exactly two or three cycles apart
    * - SR3
      - The same with reads four cycles apart. The first write is sampled on the edge before the second read, so the capture flops already hold 65535 and no forwarding is needed.
      - none
      - None needed; the specification states that a read sees every write sampled before its edge.
-     - bench: repeat S1 with reads four and five cycles apart.
+     - bench ``test=registers`` of the patched copy: in banks 1 and 3 a bin reads 65534 from the SRAM after a gap and reaches exactly 65535
    * - SR4
      - Three updates of a bin at 65533 read in cycles t, t + 1 and t + 3. The third matches in C6 (65535) and C7 (65534) and takes the younger, so exactly one count is lost and flagged.
      - none
      - None needed; the specification states youngest-first forwarding, and a saturated word is forwarded like any other.
-     - bench: send the three updates with these spacings and check the count 65535 and one flag.
+     - not covered by a case of its own
    * - SR5
      - Bin 2k reaches exactly 65535 and bin 2k + 1 of the same word is updated in the next cycle. The forwarded word holds 65535 in the other half, only the half selected by bin[0] is tested, and the flag stays clear.
      - none
      - None needed; the interface specification states that only the half being updated is tested.
-     - bench: bring one bin to exactly 65535, update its neighbour one and four cycles later, and check that ``SATURATED`` stays zero.
+     - bench ``test=masks`` (zone 13 loses counts in an odd bin while the even one counts, zone 11 reaches exactly 65535) and ``test=registers`` (a word neighbour updated in the next cycle) of the patched copy
    * - SR6
      - A count lost in a bin inside the zone's enabled mask. The insert drives the old list back, but the coarse update and its detect ignore the mask, so the flag is set.
      - none
      - None needed; the interface specification states that masked bins are counted and set the flag like any other.
-     - bench: saturate a masked bin and check bit z of ``SATURATED`` and an unchanged candidate list.
+     - bench ``test=masks`` of the patched copy: zone 8 loses counts in a masked bin
    * - SR7
      - The specification gives a flag up to four sources, one from each bank, indexed by ``c5_addr[8:7]``. Zone z lives only in bank z[1:0], so built as written a lost count of zone 6 (bank 2, ``c5_addr[8:7]`` = 1) sets the flag of zone 1 or of every zone with zone[3:2] = 1.
      - minor
      - The flag of zone z has one source, bank z[1:0]'s ``c5_lost`` when ``c5_addr[8:7]`` equals z[3:2].
-     - bench: lose one count in each of the 16 zones in turn and check that only bit z of ``SATURATED`` is set.
+     - bench ``test=masks``, ``test=reset_core``, ``test=forwarding`` and ``test=registers`` of the patched copy, which flag seven zones and check four more stay clear
    * - SR8
      - ``c5_lost`` sits beside the write word on the bank's gated pipeline clock, has no stated reset, and the flags take it without the C5 valid. If a bank's last update of a frame loses a count and the gate then stops, ``c5_lost`` stays 1 and sets the flag again after the next frame opens, and after a core reset it is unknown, and so are ``SATURATED`` and ``cfg_irq``.
      - serious
      - ``c5_lost`` is formed in C5 from the C5 valid, the new count and ``c5_low``, which is reset with the core. The valid clears before the pipeline gate stops.
-     - bench: lose a count on a bank's last update of a frame, leave that bank idle through the next frame, and check that its bit of ``SATURATED`` is clear, and the four-state run checks that ``cfg_irq`` is known after reset.
+     - the patch forms ``c5_lost`` with the C5 valid; the four-state check on the patched RTL (``RTL_DIR=build/eco/copy/rtl scripts/xcheck.sh``, no unknown control output after reset)
    * - SR9
      - ``seq_frame_end`` while lost counts of the frame wait in a bank queue behind a conflict backlog. They land during the drain and set their flags one edge after C5, at least 535 cycles before the copy.
      - none
      - None needed; the specification states that the stream starts only after the drain.
-     - bench: end a frame 500 ns after a burst of all four lanes on one bank, with lost counts still queued, and check ``SATURATED`` after ``FRAME_DONE``.
+     - bench ``test=masks`` of the patched copy: zone 6's one lost count is held behind four full FIFOs and lands in the drain
    * - SR10
      - The interface specification copies the flags in the cycle in which ``FRAME_DONE`` is raised, and the specification says only that ``SATURATED`` is written on the held event's first cycle. If the event is ``frame_done`` held for a second cycle and ``SATURATED`` loads at the end of ``frame_done`` (edge 1), a ``clk_cfg`` edge at edge 1 samples the event before the load, so bit 5 rises after the clean frame that follows a saturating one, and no document gives the latency to bit 5 and ``cfg_irq``.
      - serious
      - Both documents give the edges. ``SATURATED`` loads on edge 1, the held event rises on edge 1 and falls on edge 3, and the first ``clk_cfg`` edge after edge 1 sets bits 0 and 5, which ``cfg_irq`` follows by the existing rule.
-     - bench: at both ``clk_cfg`` phases of edge 0, run a saturating frame after a clean one and the reverse, and check the edges on which ``SATURATED``, bits 0 and 5 and ``cfg_irq`` change.
+     - the RTL loads ``SATURATED`` and the held event on the same edge; the bench reads both after ``FRAME_DONE`` but cannot place a read on a given edge, so the edges themselves are not tested
    * - SR11
      - A start held during readout opens the next frame on edge 1, the edge of the copy, and clears the flags on it. ``SATURATED`` samples the flags before that edge and takes the old frame's, and the new frame's first lost count sets its flag on edge 7 at the earliest.
      - none
      - None needed; the specification states that the flags clear and ``SATURATED`` loads on the same edge.
-     - bench: hold a start across the end of a saturating readout, also issue a start in the cycle after ``FRAME_DONE``, and check ``SATURATED`` for both frames.
+     - not tested
    * - SR12
      - A read of ``SATURATED`` accepted on the ``clk_cfg`` edge of the copy returns the old value only if the read data register samples the mux on the accepting edge. Neither document says so, and a slave that registers the address first returns the new value there.
      - minor
      - Both documents state that read data is taken on the ``clk_cfg`` edge that accepts the read address.
-     - bench: accept reads of ``SATURATED`` on the ``clk_cfg`` edge of the copy and on the next one, and check the old and the new value.
+     - not tested; the bench cannot place a read on the edge of the copy
    * - SR13
      - A write of 1 to ``IRQ_STATUS`` bit 5 accepted on the edge that sets the bit. The set wins, so the bit and an enabled ``cfg_irq`` stay high.
      - none
      - None needed; the interface specification states that a set wins over a clear in the same cycle for every ``IRQ_STATUS`` bit.
-     - bench: write 0x20 to ``IRQ_STATUS`` on the setting edge given by S10, check that bit 5 stays set, then clear it with the next write.
+     - not tested for bit 5 on its setting edge
    * - SR14
      - With ``IRQ_ENABLE`` bit 5 clear, a saturating frame still sets ``IRQ_STATUS`` bit 5, and a later enable raises ``cfg_irq`` at once. Bit 5 is set by the event, so once cleared it stays clear while ``SATURATED`` is non-zero.
      - none
      - None needed; the interface specification states that ``cfg_irq`` is high while a bit is set in both registers and that bit 5 is set together with ``FRAME_DONE``.
-     - bench: run a saturating frame with bit 5 disabled, enable it, then clear bit 5, and check ``cfg_irq`` after each step.
+     - bench ``test=masks`` of the patched copy: ``IRQ_ENABLE`` bit 5 with ``cfg_irq``, then a write-one-to-clear of bit 5
    * - SR15
      - What ``SATURATED`` reads after each reset and before the first frame.
      - none
      - None needed; the interface specification states that a core reset clears it to zero and a cfg reset keeps it.
-     - bench: read ``SATURATED`` in the first ``clk_cfg`` cycle after each reset ends.
+     - bench ``test=masks`` (cfg reset keeps ``SATURATED``) and ``test=reset_core`` (core reset clears it) of the patched copy
    * - SR16
      - ``rst_core_n`` alone while a frame with lost counts is open. The flags clear, the frame is abandoned without a record, and ``SATURATED`` reads zero with bit 5 clear.
      - none
      - None needed; the interface specification states that a core reset clears the flags and ``SATURATED``.
-     - bench: reset the core in mid-traffic of a saturating frame and read ``SATURATED`` and ``IRQ_STATUS`` in the first cycle after the reset ends.
+     - not tested in mid-traffic; ``test=reset_core`` of the patched copy resets the core in the readout of a later frame
    * - SR17
      - ``rst_core_n`` alone during the stream of a saturating frame. The stream ends without ``dsp_last``, no copy is made, bit 5 is not set, and the previous frame's ``SATURATED`` is cleared.
      - none
      - None needed; the interface specification states that an abandoned stream neither copies the flags nor sets bit 5.
-     - bench: reset the core during a back-pressured readout of a saturating frame and check ``dsp_last``, ``SATURATED`` and ``IRQ_STATUS``.
+     - in part: ``test=reset_core`` of the patched copy resets the core in a readout, but of a frame that lost no count
    * - SR18
      - ``rst_core_n`` asserted after the last beat is taken and before the ``clk_cfg`` edge that samples the held event. Before edge 1 it leaves a finished record with no copy and no ``FRAME_DONE``, and between edges 1 and 2 it sets bits 0 and 5 while ``SATURATED`` reads zero when edge 2 is a ``clk_cfg`` edge, and neither bit when edge 3 is, with no outcome given.
      - minor
      - The interface specification lists the case as one whose outcome is free, either bits 0 and 5 as for a finished record or neither, with ``SATURATED`` zero after the reset.
-     - bench: assert ``rst_core_n`` on each of the four core cycles after the last beat at both ``clk_cfg`` phases and accept either outcome.
+     - not tested; the outcome is free
    * - SR19
      - ``rst_cfg_n`` alone during a saturating frame. ``IRQ_STATUS`` and ``IRQ_ENABLE`` clear with bit 5, the flags keep counting, and the frame's copy later sets bit 5 as usual.
      - none
      - None needed; the interface specification states that the flags and ``SATURATED`` are kept through a cfg reset.
-     - bench: reset cfg in mid-frame and check ``SATURATED`` and bit 5 at ``FRAME_DONE``.
+     - in part: ``test=masks`` of the patched copy resets cfg after the saturating frame, not during it
    * - SR20
      - A copy made on edge R, the ``clk_cfg`` edge on which the cfg reset synchronizer releases. The interrupt flops are still held on R, but the event is sampled on R + 2 and sets bits 0 and 5, although the interface specification says that a copy made while the cfg domain is in reset sets no bit.
      - minor
      - The interface specification states the boundary, so that a copy on edge R or later sets its bits and an earlier one sets none.
-     - bench: release ``rst_cfg_n`` so that the copy falls one core cycle before R, on R and one cycle after, and check bits 0 and 5.
+     - not tested
    * - SR21
      - ``rst_tdc_n`` alone in a saturating frame. Only the lanes are flushed, updates already in the core land, and the flags and ``SATURATED`` keep their values.
      - none
      - None needed; the interface specification states that the flags clear only at frame open and core reset.
-     - bench: reset tdc in mid-traffic of a saturating frame and check ``SATURATED`` at ``FRAME_DONE``.
+     - not tested
    * - SR22
      - A start held during a saturating readout and cancelled by an end. The lost frame changes nothing, but the readout still ends with its own copy and sets bit 5, while the interface specification says that ``SATURATED`` and bit 5 are unchanged.
      - minor
      - The row says that only the cancelled frame copies nothing, and that a record still draining or streaming makes its own copy.
-     - bench: cancel a held start during a saturating readout and check ``FRAMES_LOST``, ``FRAME_LOST``, then ``SATURATED`` and bit 5 at ``FRAME_DONE``.
+     - not tested
    * - SR23
      - ``CLEAR_COUNTERS`` written while ``SATURATED`` is non-zero, also on the edge of a copy. ``SATURATED`` is not a counter, so it keeps or takes its value.
      - none
      - None needed; the interface specification states that ``CLEAR_COUNTERS`` leaves ``SATURATED`` unchanged.
-     - bench: write ``CLEAR_COUNTERS`` before and at a copy and read ``SATURATED``.
+     - bench ``test=masks`` of the patched copy: ``SATURATED`` kept through ``CLEAR_COUNTERS``
    * - SR24
      - A read-back of a bin at exactly 65535 in a quiet open frame. It uses a cycle in which the bank starts no update, so no valid update reaches C4 and no flag is set, and it returns 65535.
      - none
      - None needed; the interface specification states that only a counted timestamp sets a flag.
-     - bench: read back such a bin and check 65535 and a clear bit in ``SATURATED`` at ``FRAME_DONE``.
+     - not tested
    * - SR25
      - In the shift mode the new flops shift like their neighbours, and the pipeline gate of ``c5_lost`` is open through its test input. The paths from ``SATURATED`` to the read mux and to ``IRQ_STATUS`` bit 5 are timed at the core period like the counters', and their flops reset synchronously in their own clock.
      - none
      - None needed; the specification states the timed crossing and the synchronous reset of ``SATURATED`` and of every crossing flop.
-     - scan shift simulation through every chain of the ECO netlist, and ECO sign-off setup and hold on the new ``clk_core`` to ``clk_cfg`` paths.
+     - scan shift simulation of every chain on sign-off's netlist of the ECO (runs r20 and r22), and sign-off's setup and hold of both modes
    * - SR26
      - The specification puts the new flops into the existing chains without a rule for domain, order or balance. ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5 are ``clk_cfg`` flops among ``clk_core`` registers in the spine, so stitched by placement alone they add a domain crossing without a lockup latch, and 38 flops on one chain break the one-flop balance.
      - minor
      - Each new flop is stitched into a segment of its own clock beside its placement neighbours, and the flops are spread so that the eight chains stay within one flop.
-     - scan shift simulation through every chain of the ECO netlist, and the scan check of chain lengths and lockup latches.
+     - the scan shift check on the ECO's netlist, with the spread of four that release 1.3 allows (run r22; r20's spread of six failed it)
    * - SR27
      - The specification counts 21 new flops, but 16 flags, 16 bits of ``SATURATED`` and one ``c5_lost`` a bank make 36, and the two ``clk_cfg`` bits bring the total to 38.
      - minor
      - The count is corrected to 36 ``clk_core`` flops and two ``clk_cfg`` flops.
-     - ECO sign-off netlist with 38 flops more than release 1.2.
+     - sign-off's frozen check of runs r20 and r22 (38 flops added as clock sinks)
    * - SR28
      - The 38 flops, a set and clear term for each flag, a hold mux and reset term for each ``SATURATED`` bit, an all-ones and valid term for each bank, one more read-mux input a bit and the bit 5 logic come to about 200 cells before ECO buffering and hold cells.
      - none
      - None needed; the specification allows 600 added placed cells, about twice this estimate.
-     - ECO run placed cell count against release 1.2.
+     - sign-off's ``cells_added`` in runs r20 to r22 (412 in r20); the placed-cell and area goals of release 1.2 are missed (``signoff/pending``)
    * - SR29
      - The detect must add nothing to the path from DOUT to the capture flops. A compare of the forwarded half with 65535 in C4 would add loads behind the forwarding mux.
      - none
      - None needed. The detect uses the C5 count and one registered bit of the old count (``c5_low``), so the read path gains neither logic nor load and the C4 mux gains one load on bit 0.
-     - ECO sign-off setup from DOUT to the capture flops at the slow corner, against release 1.2.
+     - sign-off's setup at the slow corner on runs r20 and r22, and ``scripts/eco_paths.tcl``
    * - SR30
      - The flags need the zone of the C5 update, ``c5_addr[8:7]``, which holds the same bits as the zone select that C5 launches into the count loop. A tap routed from the bank channel to ``nw_cfg_regs`` in the spine hangs a long wire on those nets and eats into the loop's 6.83 ns where they are the same flops.
      - minor
      - The zone decode is placed at the C5 registers, so the loop's nets gain one input load and only the four one-hot lost signals of a bank cross to the spine.
-     - ECO sign-off setup on the count loop and the C5 to list paths at the slow corner, against release 1.2.
+     - sign-off's setup at the slow corner on runs r20 and r22
