@@ -6,7 +6,7 @@ Narwhal-HST is delivered as one hardened block, placed twice on the receiver chi
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/views`` from the layout that sign-off judges (the variant ``eco``). The abstract and the three timing views are also committed under ``views/``, and sign-off compares them with the rebuilt ones.
+``make views`` builds the hand-off views into ``build/views`` from the layout of release 1.3's ECO (the variant ``sat``), which sign-off's configuration ``signoff/narwhal_hst_sat.toml`` judges. The abstract and the three timing views are also committed under ``views/``, and sign-off compares them with the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -110,38 +110,57 @@ Clocks
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 1.275 to 1.830
-     - 0.829 to 1.180
-     - 0.569 to 0.822
+     - 1.294 to 1.849
+     - 0.845 to 1.199
+     - 0.582 to 0.837
    * - ``clk_cfg``
-     - 1.557 to 1.690
-     - 0.974 to 1.062
-     - 0.644 to 0.706
+     - 1.564 to 1.697
+     - 0.978 to 1.066
+     - 0.646 to 0.708
    * - ``clk_tdc``
-     - 1.521 to 1.711
-     - 0.960 to 1.083
-     - 0.648 to 0.722
+     - 1.523 to 1.711
+     - 0.962 to 1.083
+     - 0.649 to 0.721
 
-These are the views' minimum and maximum clock-tree paths (rising edge), without derates and with an undriven clock pin. The mean arrival at the slow corner, with the 5% derate and the assumed buf_8 clock driver, is 1.824 ns (``clk_core``), 1.700 ns (``clk_cfg``) and 1.764 ns (``clk_tdc``), so the three means lie within 0.124 ns of each other.
+These are the views' minimum and maximum clock-tree paths (rising edge) of the release 1.3 candidate (run r22), without derates and with an undriven clock pin. Release 1.2's lie up to 20 ps lower. Sign-off's mean arrival at the port registers at the slow corner is 1.799 ns (``clk_core``), 1.626 ns (``clk_cfg``) and 1.681 ns (``clk_tdc``) on r22.
 
-The skew schedule runs the 16 SRAM clock pins 0.35 ns earlier and the 1,440 zone tracker registers 0.15 ns later than the mean of ``clk_core``. On the release 1.2 layout (run r19, equal to the candidate r18 after ECO round 1) the trackers achieve +0.155 ns (worst register 0.079 ns off) and the SRAM pins -0.350 ns (worst pin 0.006 ns off). At the slow corner the earliest ``clk_core`` pin is an SRAM clock pin and the latest a tracker register.
+The skew schedule runs the 16 SRAM clock pins 0.35 ns earlier and the 1,440 zone tracker registers 0.15 ns later than the mean of ``clk_core``. On the release 1.3 candidate (run r22) the trackers achieve +0.154 ns (worst register 0.076 ns off) and the SRAM pins -0.353 ns (worst pin 0.009 ns off), against +0.155 and -0.350 ns on release 1.2 (run r19). At the slow corner the earliest ``clk_core`` pin is an SRAM clock pin and the latest a tracker register.
 
 Resets
 ------
 
 Each reset port is asserted asynchronously, with no timing requirement beyond the 5 ns bound in the constraints, and released through a two-stage synchronizer in its domain. A domain leaves reset two of its own clock edges after the release. The resets can be released in any order, since no port accepts a transfer while the logic behind it is still in reset. ``rst_core_n`` also holds the lanes' write sides in reset, through one synchronizer into ``clk_tdc``.
 
+Registers
+---------
+
+The register map is given in the interface specification. Software tells the releases apart by ``ID[7:0]``: 0x01 for release 1.2 and 0x02 for release 1.3. Release 1.3 adds one register and one interrupt, and changes nothing else that software sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - release 1.3
+   * - 0x000 ``ID``
+     - 0x4E480302 (release 1.2: 0x4E480301)
+   * - 0x00C ``IRQ_STATUS``, 0x010 ``IRQ_ENABLE``
+     - bit 5 ``SATURATED``: set with ``FRAME_DONE`` when the frame just streamed lost a coarse count in any zone
+   * - 0x0AC ``SATURATED``
+     - read only, [15:0] bit z set if zone z lost a coarse count in the last frame streamed to its end
+
+A zone whose bit is set has at least one coarse bin that stayed at 65535 while further timestamps arrived, so its peak in the stream is clipped. Exposure control can dim that zone in the next frame.
+
 Scan
 ----
 
-Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, 1,035 or 1,036 flops each, ordered by placement. Every chain starts and ends on a ``clk_core`` flop, and it passes into ``clk_cfg`` or ``clk_tdc`` and back through a lockup latch at each change, two latches per chain and four in chain 1. No chain ends on a synchronizer's first stage. In the shift mode all three clock ports carry one test clock at 25 MHz, ``scan_en`` and ``scan_mode`` are 1, clock gates are open through their test input, and reset synchronizers pass the reset ports directly.
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, ordered by placement: 1,037 flops in chain 0 and 1,041 in each of the others in release 1.3, whose ECO stitched its 38 new flops into release 1.2's chains of 1,035 and 1,036 flops. ``scan_chains.csv`` and ``scan_order.csv`` give the chains of the layout that the views come from. Every chain starts and ends on a ``clk_core`` flop, and it passes into ``clk_cfg`` or ``clk_tdc`` and back through a lockup latch at each change, two latches per chain and four in chain 1. No chain ends on a synchronizer's first stage. In the shift mode all three clock ports carry one test clock at 25 MHz, ``scan_en`` and ``scan_mode`` are 1, clock gates are open through their test input, and reset synchronizers pass the reset ports directly.
 
 Supply
 ------
 
 The block's supply pins are its TopMetal1 straps, 2.2 um wide and running north to south over the whole block: 31 VDD straps with left edges at x = 50.3 + 75.6 k um and 31 VSS straps at x = 12.5 + 75.6 k um. The block has no ring. The SRAM array supply is tied to VDD inside the block.
 
-The block draws 86.57 mW at the typical corner on the sustained workload: 31.20 mW in the SRAMs, 26.92 mW in the flops and latches, 19.90 mW in the clock tree and its gates and 8.54 mW in the other logic, of which 0.02 mW is leakage. Static IR drop was analysed at that power, with the grid fed where the chip's TopMetal2 straps cross the block's straps, taken as horizontal TopMetal2 straps every 150 um. The block's own drop is 0.101% on VSS (1.22 mV) and 0.157% on VDD (1.88 mV), which leaves 2.90% and 2.84% of the 3% per rail to the chip's grid down to its TopMetal2 straps.
+The release 1.3 candidate (run r22) draws 87.01 mW at the typical corner on the sustained workload: 31.20 mW in the SRAMs, 27.16 mW in the flops and latches, 19.97 mW in the clock tree and its gates and 8.69 mW in the other logic, of which 0.02 mW is leakage. Release 1.2 draws 86.57 mW. Static IR drop was analysed at that power, with the grid fed where the chip's TopMetal2 straps cross the block's straps, taken as horizontal TopMetal2 straps every 150 um. The block's own drop on r22 is 0.101% on VSS (1.22 mV) and 0.157% on VDD (1.88 mV), which leaves 2.90% and 2.84% of the 3% per rail to the chip's grid down to its TopMetal2 straps.
 
 Constraints
 -----------
@@ -180,11 +199,11 @@ The exceptions are few, and each has its reason in the SDC. Sign-off counts the 
      - 430
      - 14,664
 
-The 15,094 excepted endpoints of 46,065 timed ones are the sum of the two modes. In the shift mode the four flush synchronizers drop out of the crossing set, since ``scan_mode`` cuts their path, and every shift path between the test clocks keeps its hold check, the lockup latches included.
+The 15,094 excepted endpoints of 46,065 timed ones on release 1.2 (15,192 of 46,238 on the release 1.3 candidate) are the sum of the two modes. The counts in the table are release 1.2's. In the shift mode the four flush synchronizers drop out of the crossing set, since ``scan_mode`` cuts their path, and every shift path between the test clocks keeps its hold check, the lockup latches included.
 
 Status
 ------
 
-Release 1.2 is signed off and tagged ``v1.2``. Its layout, run r19, was built by ``make signoff`` from a clean checkout of the tagged commit, passed sign-off in both modes at every corner and the ``--release`` run, and equals the candidate r18 after ECO round 1. It keeps release 1.1's outline, pins, port budgets, SRAMs and skew schedule, and does the same work with 65,688 cells instead of 79,062 and 86.57 mW instead of 112.3 mW. The views and figures in these notes come from that layout. The smallest margin is hold at the fast corner, 71 ps into address bit 4 of bank 0's coarse SRAM.
+Release 1.2 is the signed-off release (commit a7e53c09e23d5e6addcf2f2f06dd7c2227e50741, run r19). Its views and these notes' figures for it are built from that commit.
 
-Release 1.1 (tag ``v1.1``) stays buildable from its tag, and its views and figures are built from there. A top level that moves from release 1.1 to release 1.2 must balance its tree again to the insertion delays above, since the block's clock trees changed.
+Release 1.3, the saturation report, is not yet made. Its candidate, run r22, is release 1.2's layout with the ECO grafted on: the outline, pins, pin order, every placed start cell and the clock tree are unchanged (sign-off's frozen check), 38 flops join existing clock leaves, and the chains grow by the new flops. It passes every sign-off check of its configuration in both modes at every corner but two goals that release 1.3 keeps from release 1.2, placed cells and cell area, which stand in ``signoff/pending``. The views under ``views/`` and the figures in these notes come from r22. Its smallest margin is hold at the fast corner, 0.065 ns from the ``clk_cfg`` mask register ``mask_low_reg[21]`` into its ``clk_core`` shadow copy ns. A top level that moves from release 1.2 to release 1.3 keeps its floorplan and pin plan, and must take the new timing views, whose insertion delays moved by at most 20 ps, and the new scan chain lengths.

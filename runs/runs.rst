@@ -314,3 +314,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 66,078 (sign-off)
      - 1,093,900 (sign-off)
      - ``r21_fewer_taps.rst``
+   * - r22
+     - 25acfd2
+     - release 1.3 candidate: r20's ECO with each new flop in the shortest chain of its clock; whole sign-off SIGNOFF OPEN (goals), own checks pass
+     - +0.385 (sign-off)
+     - 0 (sign-off)
+     - +0.065 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 66,134 (sign-off)
+     - 1,094,500 (sign-off)
+     - ``r22_candidate.rst``

@@ -2,52 +2,60 @@
 
 Narwhal-HST is the partial-histogram engine of an automotive scanning lidar receiver. One block serves the 16 zones of one half of a scan column: four converter lanes deliver 13-bit timestamps (250 ps bins over a 2.048 us shot), every timestamp updates its zone's 256-bin coarse histogram and, inside one of the zone's two fine windows, a 64-bin fine histogram. At frame end the block streams each zone's best coarse bins and its fine windows to the peak-extraction DSP and clears both histograms. It is one flat block on IHP SG13G2 at 120 MHz, with eight two-port SRAMs and three clocks.
 
-![routed layout of release 1.2 (run r19, the same layout as r18 after ECO round 1), cells coloured by unit](runs/r18_eco.png)
+![routed layout of the release 1.3 candidate (run r22, release 1.2's layout with the ECO's added cells in black), cells coloured by unit](runs/r22_candidate.png)
 
 ## State
 
-**Release 1.2 is signed off and tagged `v1.2` (commit a7e53c0).** `make signoff NUM_CORES=6 SIGNOFF_JOBS=8` from a clean checkout of that commit, run r19, ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`, every own check that it runs passed, and it exited with status 0. `signoff run signoff/narwhal_hst.toml --release` on the same output ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults`. Both runs saw no lock folder beside the clone, and `signoff lock` at the same commit gave `LOCK PASS`. The run took 2 hours 35 minutes, and its routed base, final netlist, DEF and views equal those of the candidate r18 bit for bit (`runs/r19_release.rst`). Release 1.2 does the same work as release 1.1 with fewer cells and less power, on release 1.1's outline, pins, port budgets, SRAMs and skew schedule: 65,688 placed cells against 79,062, 1,088,350 um2 of cells against 1,210,283, and 86.57 mW against 112.3 mW, so the three goals in `signoff/narwhal_hst.toml` are met and `signoff/pending` is empty. The RTL shares one candidate insert unit among each bank's four zones and clocks the enabled register groups through gates, and the flow shares tie cells, sizes the clock leaves to buf_8, drives long wires with buf_4 repeaters, recovers power after the global route's repair and balances the tree on realistic clock wires (`runs/r13_sizing.rst`, `runs/r14_levers_grt.rst`, `runs/r17_cts_base.rst`, `runs/r18_recovery.rst`). Its views are committed under `views/`.
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.3 | not made | r20 to r22 (ECO candidates) | not signed off: two release 1.2 goals missed, listed in `signoff/pending` |
+| 1.2 | a7e53c09e23d5e6addcf2f2f06dd7c2227e50741 | r19 | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
+| 1.1 | a87528abd7f8b8f0915fef377153242a00b1cdbe | r12 | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
+| 1.0 | 4c8ab577ea36b2d6db3a39b59af00e4f334c1b14 | r06 after ECO round 1 | not signed off |
 
-Release 1.1 is signed off and tagged `v1.1` (commit a87528a, run r12, `runs/r12_release.rst`), and is built from its tag. Release 1.0 is tagged `v1.0` (commit 4c8ab57, run r06 after ECO round 1) and is not signed off.
+A release is built by `make signoff` from a clean checkout of its commit. Release 1.2 is the signed-off release: one `make signoff NUM_CORES=6 SIGNOFF_JOBS=8` from a clean checkout of its commit, run r19, ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults` with every own check passing, and `signoff run signoff/narwhal_hst.toml --release` on the same output also passed (`runs/r19_release.rst`). It does the work of release 1.1 with 65,688 placed cells against 79,062 and 86.57 mW against 112.3 mW.
 
-CI (`.ci/run`, which calls `make ci`) passed all eight steps at commit f74f3a6 (fresh clone, empty HOME, 8 threads, 9 minutes).
+Release 1.3 adds the saturation report (a flag for each zone that lost a coarse count, the register `SATURATED` at 0x0AC, `IRQ_STATUS` bit 5 and `ID[7:0]` = 0x02) as a functional ECO on release 1.2's routed layout. Release 1.2's RTL, model, bench and flow stay as they were, so `make` still rebuilds release 1.2's database, and `eco/saturation.patch` changes a copy of them. The copy's synthesis gives the cones of the 38 new registers, which `flow/eco_saturation.tcl` grafts onto the final database with every start cell in place (`runs/r20_eco.rst`, `runs/r22_candidate.rst`). The candidate, run r22 at commit 25acfd2d978a52ae1904bc4d6a8d2b87c640fddd, passes every sign-off check of `signoff/narwhal_hst_sat.toml` but two goals: placed cells (66,134 against 66,000) and cell area (1,094,500 um2 against 1,090,000). Release 1.2 left 1,650 um2 under that area goal, and the 38 new scan flops alone take 2,413 um2, so the goal cannot be met while no start cell shrinks or goes. Both misses stand in `signoff/pending`, two of the three recorded attempts have been made (r20 and r21), and release 1.3 is not made or signed off. The views under `views/` are built from r22.
+
+CI (`.ci/run`, which calls `make ci`) passed all eight steps on a fresh clone at commit f74f3a6e9f0e1e64b2ca722ceb92bfdfc0bd50c0. `make ci`, now ten steps with the patched copy's lock, design and bench, passed all ten on this machine at commit ade60ba (4 threads, 8 minutes).
 
 ## Targets and results
 
-Figures of release 1.2 from sign-off's run in r19 (a clean checkout of commit a7e53c0) and from `scripts/clock_check.tcl` on sign-off's slow parasitics of that layout, beside release 1.1's from r12 (commit a87528a). Release 1.2's power split is sign-off's own, by SRAMs, sequential cells, clock tree and the rest.
+Figures of release 1.2 from sign-off's run in r19 (a clean checkout of commit a7e53c09e23d5e6addcf2f2f06dd7c2227e50741), and of the release 1.3 candidate from sign-off's run on r22 (commit 25acfd2d978a52ae1904bc4d6a8d2b87c640fddd), each with `scripts/clock_check.tcl` on sign-off's slow parasitics of its layout. Power splits are sign-off's own, by SRAMs, sequential cells, clock tree and the rest. Release 1.1's figures are in `runs/r12_release.rst`.
 
-| target | requirement | release 1.2 (r19) | release 1.1 (r12) | met |
+| target | requirement | release 1.3 candidate (r22) | release 1.2 (r19) | met |
 |---|---|---|---|---|
-| clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV | setup WNS +0.459 ns (slow), hold WNS +0.071 ns (fast); recovery, removal and output hold met, both modes at every corner | setup WNS +0.437 ns (slow), hold WNS +0.074 ns (fast); recovery, removal and output hold met, both modes at every corner | yes, both |
-| throughput | 400 M/s with zones spread | 400 M/s (bench) | 400 M/s (bench, LANDED register) | yes, both |
+| clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV | setup WNS +0.385 ns (slow), hold WNS +0.065 ns (fast); recovery, removal and output hold met, both modes at every corner | setup WNS +0.459 ns (slow), hold WNS +0.071 ns (fast); recovery, removal and output hold met, both modes at every corner | yes, both |
+| throughput | 400 M/s with zones spread | 400 M/s (bench) | 400 M/s (bench) | yes, both |
 | readout | at most 600 cycles | 544 cycles (bench) | 544 cycles (bench) | yes, both |
-| cells | about 30,000 placed in the requirements; 66,400 synthesized and about 79,000 placed in the specification, section Budgets | 55,207 synthesized, 65,688 placed | 66,504 synthesized, 79,062 placed | see the specification |
-| outline | 2328.48 x 1663.20 um, 1.4:1 | same outline, 53.9% utilized after routing; every layer of the GDS inside the die (`make check-gds-extent`) | same outline, 57.1% utilized after routing; every layer of the GDS inside the die | yes, both |
-| routing | no overflow, no violation | 0 overflow (24.0% of the resources at global routing), 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | 0 overflow (25.5% of the resources at global routing), 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | yes, both |
-| electrical | Liberty's slew, capacitance and fanout at every corner | no pin over at any corner; worst SRAM input slew 0.540 ns against 0.595 | no pin over at any corner; worst SRAM address slew 0.506 ns against 0.595 | yes, both |
-| insertion delay | at most 2.7 ns | 2.053 / 1.797 / 1.819 ns (core / cfg / tdc) | 1.916 / 1.873 / 1.925 ns (core / cfg / tdc) | yes, both |
-| skew per domain | at most 0.8 ns with offsets | 0.585 / 0.140 / 0.200 ns | 0.548 / 0.215 / 0.045 ns | yes, both |
-| port registers | within 0.3 ns | 0.062 / 0.055 / 0.030 ns | 0.115 / 0.139 / 0.027 ns; sign-off's port skew passes | yes, both |
-| skew schedule | each offset within 150 ps | SRAM pins -0.350 ns mean, worst 6 ps off; tracker registers +0.155 ns mean, worst 79 ps off | SRAM pins -0.340 ns mean, worst 24 ps off; tracker registers +0.154 ns mean, worst 42 ps off | yes, both |
-| means of the three trees | matched | 1.824 / 1.700 / 1.764 ns | 1.757 / 1.798 / 1.900 ns | within 0.124 ns (1.2) and 0.143 ns (1.1) |
-| hold buffers | under 8% of cell area | 715 buffers and delay cells, 1.07% | 537 buffers and delay cells, 0.72% | yes, both |
-| power | no limit; typical corner, sustained workload | 86.57 mW: SRAMs 31.20, sequential cells 26.92, clock tree 19.90, other logic 8.54 | 112.3 mW, of which the clock tree 34.6 (r13) | no limit |
-| static IR drop | 3% per rail | 0.101% (VSS), 0.157% (VDD) | 0.105% (VSS), 0.093% (VDD) | yes, both |
-| scan | eight chains, every chain shifts | 8 chains of 1,035 or 1,036 flops, each starting and ending on clk_core flops; shift simulation passes on sign-off's final netlist | 8 chains of 1,035 or 1,036 flops; shift simulation passes on sign-off's final netlist | yes, both |
-| placed cells, release 1.2 goal | at most 66,000 | 65,688 | 79,062 | yes, release 1.2 (not a goal of release 1.1) |
-| cell area, release 1.2 goal | at most 1,090,000 um2 | 1,088,350 um2 | 1,210,283 um2 | yes, release 1.2 (not a goal of release 1.1) |
-| power, release 1.2 goal | at most 100 mW | 86.57 mW | 112.3 mW | yes, release 1.2 (not a goal of release 1.1) |
+| cells | about 30,000 placed in the requirements; 66,400 synthesized and about 79,000 placed in the specification, section Budgets | 55,477 synthesized, 66,134 placed | 55,207 synthesized, 65,688 placed | see the specification |
+| outline | 2328.48 x 1663.20 um, 1.4:1 | same outline, 54.1% utilized; every layer of the GDS inside the die (`make check-gds-extent`) | same outline, 53.9% utilized after routing; every layer of the GDS inside the die | yes, both |
+| routing | no overflow, no violation | 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | 0 overflow (24.0% of the resources at global routing), 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | yes, both |
+| electrical | Liberty's slew, capacitance and fanout at every corner | no pin over at any corner | no pin over at any corner; worst SRAM input slew 0.540 ns against 0.595 | yes, both |
+| insertion delay | at most 2.7 ns | 2.081 / 1.804 / 1.819 ns (core / cfg / tdc) | 2.053 / 1.797 / 1.819 ns (core / cfg / tdc) | yes, both |
+| skew per domain | at most 0.8 ns with offsets | 0.586 / 0.139 / 0.197 ns | 0.585 / 0.140 / 0.200 ns | yes, both |
+| port registers | within 0.3 ns | 0.063 / 0.055 / 0.030 ns | 0.062 / 0.055 / 0.030 ns | yes, both |
+| skew schedule | each offset within 150 ps | SRAM pins -0.353 ns mean, worst 9 ps off; tracker registers +0.154 ns mean, worst 76 ps off | SRAM pins -0.350 ns mean, worst 6 ps off; tracker registers +0.155 ns mean, worst 79 ps off | yes, both |
+| hold buffers | under 8% of cell area | 715 buffers and delay cells, 1.06% | 715 buffers and delay cells, 1.07% | yes, both |
+| power | no limit; typical corner, sustained workload | 87.01 mW: SRAMs 31.20, sequential cells 27.16, clock tree 19.97, other logic 8.69 | 86.57 mW: SRAMs 31.20, sequential cells 26.92, clock tree 19.90, other logic 8.54 | no limit |
+| static IR drop | 3% per rail | 0.101% (VSS), 0.157% (VDD) at most | 0.101% (VSS), 0.157% (VDD) | yes, both |
+| scan | eight chains, every chain shifts | 8 chains of 1,037 or 1,041 flops (within four, as release 1.3 allows); shift simulation passes on sign-off's final netlist | 8 chains of 1,035 or 1,036 flops; shift simulation passes on sign-off's final netlist | yes, both |
+| placed cells, release 1.2 goal | at most 66,000 | 66,134 | 65,688 | release 1.2 yes, release 1.3 no |
+| cell area, release 1.2 goal | at most 1,090,000 um2 | 1,094,500 um2 | 1,088,350 um2 | release 1.2 yes, release 1.3 no |
+| power, release 1.2 goal | at most 100 mW | 87.01 mW | 86.57 mW | yes, both |
+| cells added, release 1.3 goal | at most 600 | 411 (none removed, resized or moved) | | yes |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `narwhal_hst` |
+| `rtl/` | SystemVerilog of release 1.2, one module per file, top `narwhal_hst` |
+| `eco/` | release 1.3's change: the patch to release 1.2's RTL, model and bench, and the terms that it adds to existing registers |
 | `tb/` | self-checking testbench and the four-state check |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration, the project's hooks (floorplan, grid, scan, tie sharing, clock tree) and the ECO stage |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | ORFS configuration, the project's hooks (floorplan, grid, scan, tie sharing, clock tree), release 1.2's ECO round and release 1.3's ECO stage |
+| `signoff/` | sign-off configurations of release 1.2 (`narwhal_hst.toml`) and release 1.3 (`narwhal_hst_sat.toml`), their shared part and the locked limits |
 | `scripts/` | own checks and reports |
 | `doc/` | specification, interface, verification notes, design review |
 | `runs/` | table of runs, their records and `signoff.csv` |
@@ -56,23 +64,26 @@ Figures of release 1.2 from sign-off's run in r19 (a clean checkout of commit a7
 
 ## Tools
 
-The project needs the `signoff` command of this machine (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`. Only `SIGNOFF PASS` from `signoff run signoff/narwhal_hst.toml` signs the block off.
+The project needs the `signoff` command of this machine (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`. Only `SIGNOFF PASS` from `signoff run` signs a release off: `signoff/narwhal_hst_sat.toml` for release 1.3, `signoff/narwhal_hst.toml` for release 1.2.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, sign-off of lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed database, the floorplan check and its bad inputs, and the four-state check |
+| `make ci` | the test command: model self-test, case check, sign-off of lock, design, bench, coverage and mutants, the patched copy of release 1.3 and its sign-off of lock, design and bench, the flow through global placement, the early sign-off on the placed database, the floorplan check and its bad inputs, and the four-state check |
 | `make place` | synthesis, floorplan and placement under `build/flow` |
 | `make base` | the whole flow to GDS (variant `base`) |
 | `make eco` | the ECO stage: sign-off's parasitics of the base, the scheduled clock groups set on them, repair and reroute with `flow/eco.tcl`, antenna rounds with `flow/eco_antennas.tcl`, fill and GDS (variant `eco`) |
 | `make eco2` | a second ECO round on the layout of the first (variant `eco2`); not needed on r10 and not run |
+| `make eco-copy` | release 1.3's patched copy of the RTL, model and bench in `build/eco/copy`, with its cases generated again |
+| `make eco-synth` | synthesis of the patched copy (variant `sat`) |
+| `make sat` | release 1.3's ECO stage on release 1.2's final database: the resynthesized registers' cones and the terms of `eco/` grafted by `flow/eco_saturation.tcl` (new flops on clock leaves with room, stitched into the chains by `flow/eco_scan.tcl`), repair, incremental routing, antenna rounds, fill and GDS (variant `sat`) |
 | `make wire-rc-fit` | fits the flow's wire estimates to sign-off's extraction of a routed layout and writes `flow/parasitics.tcl` |
-| `make views` | the hand-off views of the variant `eco` into `build/views` (see below) |
+| `make views` | the hand-off views of the variant `sat` (release 1.3) into `build/views` (see below) |
 | `make views-refresh` | copies the rebuilt LEF, Liberty files and achieved skew schedule into `views/` |
 | `make views-check` | the LEF check and the Liberty check, each on the built view and on its bad input |
 | `make views-sdc-check` | the hand-off SDC check at the slow corner in both modes, and on its two bad inputs |
-| `make signoff` | rebuilds everything from a clean checkout, runs `signoff run signoff/narwhal_hst.toml` and the own checks, and fails when sign-off fails (`SIGNOFF_JOBS` sets sign-off's thread count) |
+| `make signoff` | rebuilds release 1.2 and release 1.3's ECO from a clean checkout, runs `signoff run` on both configurations side by side and the own checks on release 1.3's layout, and fails when either sign-off fails (`SIGNOFF_JOBS` sets each sign-off's thread count) |
 | `make own-checks` | the four-state check, the GDS extent check, the scan shift simulation of sign-off's final netlist, the clock check on sign-off's slow parasitics, the view checks and the hand-off SDC check |
 
 `build/` holds every result and is never committed. Flow stages rerun when the content of their inputs or of their section of `flow/config.mk` changes (`scripts/stage_stamps.py`), not when only their dates change.
