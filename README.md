@@ -38,7 +38,7 @@ Figures of release 1.2 from sign-off's run in r19 (a clean checkout of commit a7
 | skew schedule | each offset within 150 ps | SRAM pins -0.353 ns mean, worst 9 ps off; tracker registers +0.154 ns mean, worst 76 ps off | SRAM pins -0.350 ns mean, worst 6 ps off; tracker registers +0.155 ns mean, worst 79 ps off | yes, both |
 | hold buffers | under 8% of cell area | 715 buffers and delay cells, 1.06% | 715 buffers and delay cells, 1.07% | yes, both |
 | power | no limit; typical corner, sustained workload | 87.01 mW: SRAMs 31.20, sequential cells 27.16, clock tree 19.97, other logic 8.69 | 86.57 mW: SRAMs 31.20, sequential cells 26.92, clock tree 19.90, other logic 8.54 | no limit |
-| static IR drop | 3% per rail | 0.101% (VSS), 0.157% (VDD) at most | 0.101% (VSS), 0.157% (VDD) | yes, both |
+| static IR drop | 3% per rail | 0.101% (VSS), 0.157% (VDD) | 0.101% (VSS), 0.157% (VDD) | yes, both |
 | scan | eight chains, every chain shifts | 8 chains of 1,037 or 1,041 flops (within four, as release 1.3 allows); shift simulation passes on sign-off's final netlist | 8 chains of 1,035 or 1,036 flops; shift simulation passes on sign-off's final netlist | yes, both |
 | placed cells, release 1.2 goal | at most 66,000 | 66,134 | 65,688 | release 1.2 yes, release 1.3 no |
 | cell area, release 1.2 goal | at most 1,090,000 um2 | 1,094,500 um2 | 1,088,350 um2 | release 1.2 yes, release 1.3 no |
