@@ -84,4 +84,4 @@ The worst setup path is the count loop in bank 3, from the C5 zone select, which
 What stays open
 ---------------
 
-Placed cells and cell area miss the release 1.2 goals by 134 cells and 4,500 um2, as in r20. They stand in ``signoff/pending``, so release 1.3 is not signed off. The layout is the candidate that the views and the integration notes describe. It was built from copies of the stage's scripts in separate variant folders, not by ``make sat``, so ``make signoff`` has not yet rebuilt it from a clean checkout.
+Placed cells and cell area miss the release 1.2 goals by 134 cells and 4,500 um2, as in r20. They stand in ``signoff/pending``, so release 1.3 is not signed off. The layout is the candidate that the views and the integration notes describe. It was built from copies of the stage's scripts in a variant folder of its own. ``make sat NUM_CORES=6`` at commit f05deaf then built the variant ``sat`` from the committed scripts in 28 minutes and repeated r22 bit for bit: the SHA-1 sums of the routed and final databases, the DEF and the netlist are equal. The GDS files differ, and their content was not compared. ``make signoff`` has not rebuilt release 1.3 from a clean checkout.
