@@ -17,7 +17,7 @@ A release is built by `make signoff` from a clean checkout of its commit. Releas
 
 Release 1.3 adds the saturation report (a flag for each zone that lost a coarse count, the register `SATURATED` at 0x0AC, `IRQ_STATUS` bit 5 and `ID[7:0]` = 0x02) as a functional ECO on release 1.2's routed layout. Release 1.2's RTL, model, bench and flow stay as they were, so `make` still rebuilds release 1.2's database, and `eco/saturation.patch` changes a copy of them. The copy's synthesis gives the cones of the 38 new registers, which `flow/eco_saturation.tcl` grafts onto the final database with every start cell in place (`runs/r20_eco.rst`, `runs/r22_candidate.rst`). The candidate, run r22 at commit 25acfd2d978a52ae1904bc4d6a8d2b87c640fddd, passes every sign-off check of `signoff/narwhal_hst_sat.toml` but two goals: placed cells (66,134 against 66,000) and cell area (1,094,500 um2 against 1,090,000). Release 1.2 left 1,650 um2 under that area goal, and the 38 new scan flops alone take 2,413 um2, so the goal cannot be met while no start cell shrinks or goes. Both misses stand in `signoff/pending`, two of the three recorded attempts have been made (r20 and r21), and release 1.3 is not made or signed off. The views under `views/` are built from r22.
 
-CI (`.ci/run`, which calls `make ci`) passed all eight steps on a fresh clone at commit f74f3a6e9f0e1e64b2ca722ceb92bfdfc0bd50c0. `make ci`, now ten steps with the patched copy's lock, design and bench, passed all ten on this machine at commit ade60ba (4 threads, 8 minutes).
+CI (`.ci/run`, which calls `make ci`) passed all ten steps, the patched copy's lock, design and bench among them, on a fresh clone of commit 75fb62419dba44e5fb57d68238fcbed32d92c2bb with an empty HOME (8 threads, 15 minutes).
 
 ## Targets and results
 
