@@ -19,7 +19,7 @@ Release 1.3 adds the saturation report (a flag for each zone that lost a coarse 
 
 The candidate, run r25, was built by the stage of commit 888fe47 from copies of its scripts. One whole sign-off run of `signoff/narwhal_hst_sat.toml` on it passed 30 checks: frozen (no start cell moved or removed, the clock tree unchanged but its 38 new sinks), equivalence and the RTL check, setup (+0.005 ns, slow) and hold (+0.060 ns, fast) in both modes at every corner, electrical, DRC, LVS, IR drop and every goal, with 65,984 placed cells against 66,000 and 1,088,800 um2 against 1,090,000. It ended in SIGNOFF FAIL on two items of bookkeeping: the pending rows of the two goals that r22 had missed, which that run read before they were removed, and `record`, whose figures were r22's. Runs with `--only ... --record` on the same layout then wrote r25's figures into `runs/signoff.csv`, and every own check passed. `signoff/pending` is now empty. Release 1.3 is not made: that needs one `make signoff` from a clean checkout of the release commit, which rebuilds release 1.2 and the ECO (about four hours), and `signoff run signoff/narwhal_hst_sat.toml --release` on its output. The views under `views/` are built from r25.
 
-CI (`.ci/run`, which calls `make ci`) passed all ten steps, the patched copy's lock, design and bench among them, on a fresh clone of commit 75fb62419dba44e5fb57d68238fcbed32d92c2bb with an empty HOME (8 threads, 15 minutes).
+CI (`.ci/run`, which calls `make ci`) passed all ten steps, the patched copy's lock, design and bench among them, on a fresh clone of commit 9143a3344ed07f932e4b5d474b43435f41750d91 with an empty HOME (8 threads, 8 minutes, while the release run's synthesis and placement ran beside it).
 
 ## Targets and results
 
