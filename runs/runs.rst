@@ -358,3 +358,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 65,984 (sign-off)
      - 1,088,800 (sign-off)
      - ``r25_candidate.rst``
+   * - r26
+     - 9143a33
+     - release 1.3: one ``make signoff`` from a clean checkout rebuilt release 1.2 and the ECO (r25's layout bit for bit); SIGNOFF PASS on both configurations and with ``--release``, own checks pass
+     - +0.005 (sign-off)
+     - 0 (sign-off)
+     - +0.060 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 65,984 (sign-off)
+     - 1,088,800 (sign-off)
+     - ``r26_release.rst``

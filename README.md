@@ -2,30 +2,30 @@
 
 Narwhal-HST is the partial-histogram engine of an automotive scanning lidar receiver. One block serves the 16 zones of one half of a scan column: four converter lanes deliver 13-bit timestamps (250 ps bins over a 2.048 us shot), every timestamp updates its zone's 256-bin coarse histogram and, inside one of the zone's two fine windows, a 64-bin fine histogram. At frame end the block streams each zone's best coarse bins and its fine windows to the peak-extraction DSP and clears both histograms. It is one flat block on IHP SG13G2 at 120 MHz, with eight two-port SRAMs and three clocks.
 
-![routed layout of the release 1.3 candidate (run r25, release 1.2's layout with the ECO's added cells in black), cells coloured by unit](runs/r25_candidate.png)
+![routed layout of release 1.3 (runs r25 and r26, release 1.2's layout with the ECO's added cells in black), cells coloured by unit](runs/r25_candidate.png)
 
 ## State
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.3 | not made | r20 to r25 (ECO candidates) | not signed off: the candidate r25 passes every check, and the release run from a clean checkout has not been made |
+| 1.3 | 9143a3344ed07f932e4b5d474b43435f41750d91 | r26 (the layout of the candidate r25) | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
 | 1.2 | a7e53c09e23d5e6addcf2f2f06dd7c2227e50741 | r19 | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
 | 1.1 | a87528abd7f8b8f0915fef377153242a00b1cdbe | r12 | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
 | 1.0 | 4c8ab577ea36b2d6db3a39b59af00e4f334c1b14 | r06 after ECO round 1 | not signed off |
 
-A release is built by `make signoff` from a clean checkout of its commit. Release 1.2 is the signed-off release: one `make signoff NUM_CORES=6 SIGNOFF_JOBS=8` from a clean checkout of its commit, run r19, ended in `SIGNOFF PASS narwhal_hst: 30 passed; not applicable: lock, frozen, levels, faults` with every own check passing, and `signoff run signoff/narwhal_hst.toml --release` on the same output also passed (`runs/r19_release.rst`). It does the work of release 1.1 with 65,688 placed cells against 79,062 and 86.57 mW against 112.3 mW.
+A release is built by `make signoff` from a clean checkout of its commit. Release 1.3 is the signed-off release: one `make signoff NUM_CORES=6 SIGNOFF_JOBS=7` from a clean checkout of commit 9143a3344ed07f932e4b5d474b43435f41750d91, run r26, rebuilt release 1.2 and then release 1.3's ECO, and ended in `SIGNOFF PASS narwhal_hst-sat: 31 passed; not applicable: lock, levels, faults` for release 1.3 and `SIGNOFF PASS narwhal_hst: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` for release 1.2, with every own check passing; `signoff run signoff/narwhal_hst_sat.toml --release` on the same output also passed (`runs/r26_release.rst`). Release 1.2 (run r19, `runs/r19_release.rst`) does the work of release 1.1 with 65,688 placed cells against 79,062 and 86.57 mW against 112.3 mW.
 
 Release 1.3 adds the saturation report (a flag for each zone that lost a coarse count, the register `SATURATED` at 0x0AC, `IRQ_STATUS` bit 5 and `ID[7:0]` = 0x02) as a functional ECO on release 1.2's routed layout. Release 1.2's RTL, model, bench and flow stay as they were, so `make` still rebuilds release 1.2's database, and `eco/saturation.patch` changes a copy of them. `flow/eco_saturation.tcl` grafts the 38 new registers onto the final database with every start cell in place: their next state is `eco/saturation_next.sv`, mapped flat on nets that the database already has, and the terms of `eco/saturation_terms.sv` take over the read data and interrupt registers. To meet release 1.2's cell and area goals, which release 1.3 keeps, the stage also gives 972 start cells with wide slack a smaller drive in place, which the frozen placement allows (`runs/r23_resize.rst`, `runs/r24_estimates.rst`, `runs/r25_candidate.rst`).
 
-The candidate, run r25, was built by the stage of commit 888fe47 from copies of its scripts. One whole sign-off run of `signoff/narwhal_hst_sat.toml` on it passed 30 checks: frozen (no start cell moved or removed, the clock tree unchanged but its 38 new sinks), equivalence and the RTL check, setup (+0.005 ns, slow) and hold (+0.060 ns, fast) in both modes at every corner, electrical, DRC, LVS, IR drop and every goal, with 65,984 placed cells against 66,000 and 1,088,800 um2 against 1,090,000. It ended in SIGNOFF FAIL on two items of bookkeeping: the pending rows of the two goals that r22 had missed, which that run read before they were removed, and `record`, whose figures were r22's. Runs with `--only ... --record` on the same layout then wrote r25's figures into `runs/signoff.csv`, and every own check passed. `signoff/pending` is now empty. Release 1.3 is not made: that needs one `make signoff` from a clean checkout of the release commit, which rebuilds release 1.2 and the ECO (about four hours), and `signoff run signoff/narwhal_hst_sat.toml --release` on its output. The views under `views/` are built from r25.
+The candidate, run r25, was built by the stage of commit 888fe47 from copies of its scripts, and passed every check of a whole sign-off run but two items of bookkeeping (pending rows and recorded figures of r22, `runs/r25_candidate.rst`). The release run r26 rebuilt it by `make sat` of the committed scripts bit for bit (the routed and final databases, DEF and netlist; the GDS apart from its record dates) and passed: frozen (no start cell moved or removed, the clock tree unchanged but its 38 new sinks), equivalence and the RTL check, setup (+0.005 ns, slow) and hold (+0.060 ns, fast) in both modes at every corner, electrical, DRC, LVS, IR drop and every goal, with 65,984 placed cells against 66,000, 1,088,800 um2 against 1,090,000, 86.79 mW against 100 and 242 cells added against 600. `signoff/pending` is empty. The views under `views/` are built from r25's layout and equal r26's rebuilt ones.
 
 CI (`.ci/run`, which calls `make ci`) passed all ten steps, the patched copy's lock, design and bench among them, on a fresh clone of commit 9143a3344ed07f932e4b5d474b43435f41750d91 with an empty HOME (8 threads, 8 minutes, while the release run's synthesis and placement ran beside it).
 
 ## Targets and results
 
-Figures of release 1.2 from sign-off's run in r19 (a clean checkout of commit a7e53c09e23d5e6addcf2f2f06dd7c2227e50741), and of the release 1.3 candidate from sign-off's run on r25 (the stage of commit 888fe47), each with `scripts/clock_check.tcl` on sign-off's slow parasitics of its layout. Power splits are sign-off's own, by SRAMs, sequential cells, clock tree and the rest. Release 1.1's figures are in `runs/r12_release.rst`.
+Figures of release 1.2 from sign-off's run in r19 (a clean checkout of commit a7e53c09e23d5e6addcf2f2f06dd7c2227e50741), and of release 1.3 from sign-off's run in r26 (a clean checkout of commit 9143a3344ed07f932e4b5d474b43435f41750d91, the same layout and figures as the candidate r25), each with `scripts/clock_check.tcl` on sign-off's slow parasitics of its layout. Power splits are sign-off's own, by SRAMs, sequential cells, clock tree and the rest. Release 1.1's figures are in `runs/r12_release.rst`.
 
-| target | requirement | release 1.3 candidate (r25) | release 1.2 (r19) | met |
+| target | requirement | release 1.3 (r26) | release 1.2 (r19) | met |
 |---|---|---|---|---|
 | clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV | setup WNS +0.005 ns (slow), hold WNS +0.060 ns (fast); recovery, removal and output hold met, both modes at every corner | setup WNS +0.459 ns (slow), hold WNS +0.071 ns (fast); recovery, removal and output hold met, both modes at every corner | yes, both |
 | throughput | 400 M/s with zones spread | 400 M/s (bench) | 400 M/s (bench) | yes, both |
