@@ -538,6 +538,49 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      start = t + 60
      b.marker(start - 30)
      extra = [(zone, tm(250, zone)) for zone in range(16)] + [(zone, tm(1, zone)) for zone in range(16)]
+@@ -1599,6 +1757,32 @@
+     return b
+ 
+ 
++# RUNS: saturation
++
++def run_saturation(name, seed, zones):
++    # One frame in which each bank loses counts in one zone. A bank takes about one count a cycle, so one stimulus
++    # holds one such frame, and the three runs together with masks, reset_core and forwarding set every zone's flag.
++    b = Builder(name, seed)
++    t = b.init()
++    b.marker(250)
++    t = b.write(t, nw.IRQ_ENABLE, 0x20)
++    lanes = []
++    for lane, zone in enumerate(zones):
++        coarse = (37 * zone + seed) % 256
++        lanes.append(repeat(zone, coarse, (5 * zone + seed) % 32, 65536 + lane)
++                     + repeat(zone, (coarse + 1) % 256, (3 * zone) % 32, 6 + lane))
++    tail = saturation_frame(b, max(t + 40, 320), lanes)
++    end = tail + nw.GUARD_END
++    b.end(end)
++    b.checks.append(check_saturation(1, set(zones)))
++    t = b.ev(end + READOUT_GAP, "wait_frames")
++    t = b.reads(t, [nw.SATURATED, nw.IRQ_STATUS])
++    t = b.irq(t)
++    t = b.write(t, nw.IRQ_STATUS, 0x20)
++    t = b.irq(t + 4)
++    b.reads(t, [nw.SATURATED, nw.IRQ_STATUS, nw.FRAMES])
++    return b
++
+ # RUNS: random
+ 
+ def run_random(name, seed):
+@@ -1677,6 +1861,9 @@
+     "random_b": lambda: run_random("random_b", 202),
+     "workload": run_workload,
+     "ties": run_ties,
++    "saturation_a": lambda: run_saturation("saturation_a", 11, (4, 1, 2, 3)),
++    "saturation_b": lambda: run_saturation("saturation_b", 23, (0, 5, 14, 7)),
++    "saturation_c": lambda: run_saturation("saturation_c", 37, (8, 9, 6, 11)),
+ }
+ 
+ 
 diff -ruN a/model/nw_model.py b/model/nw_model.py
 --- a/model/nw_model.py
 +++ b/model/nw_model.py
@@ -757,3 +800,18 @@ diff -ruN a/model/nw_model.py b/model/nw_model.py
  if __name__ == "__main__":
      if len(sys.argv) > 1 and sys.argv[1] not in ("--self-test",):
          print("usage: nw_model.py [--self-test]")
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -49,7 +49,10 @@
+       "+test=reset_cfg",
+       "+test=random_a",
+       "+test=random_b",
+-      "+test=ties"
++      "+test=ties",
++      "+test=saturation_a",
++      "+test=saturation_b",
++      "+test=saturation_c"
+     ]
+   },
+   "spec": "doc/interface.rst",
