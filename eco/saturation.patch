@@ -303,7 +303,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # COVERAGE CHECKS
  
  WINDOW_ITEMS = ("first kept in slot 0", "first kept in slot 1", "first placed in slot 0", "first placed in slot 1",
-@@ -427,6 +447,29 @@
+@@ -427,6 +447,56 @@
      return check
  
  
@@ -330,10 +330,48 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return check
 +
 +
++def saturation_tail(b, t, zones):
++    # A last frame in which bank n loses counts in zones[n]. A bank takes about one count a cycle, so the frame
++    # takes about 65,900 cycles, half of a stimulus, and three runs end with one. With masks, reset_core and
++    # forwarding they set every zone's flag in some run.
++    t = b.write(t, nw.IRQ_ENABLE, 0x20)
++    lanes = []
++    for lane, zone in enumerate(zones):
++        coarse = (37 * zone + 11) % 256
++        lanes.append(repeat(zone, coarse, (5 * zone + 3) % 32, 65536 + lane)
++                     + repeat(zone, (coarse + 1) % 256, (3 * zone) % 32, 6 + lane))
++    tail = saturation_frame(b, t + 40, lanes)
++    end = tail + nw.GUARD_END
++    b.end(end)
++
++    def check(model):
++        last = max(entry["frame"] for entry in model.journal if entry["kind"] == "close")
++        check_saturation(last, set(zones))(model)
++    b.checks.append(check)
++    t = b.ev(end + READOUT_GAP, "wait_frames")
++    t = b.reads(t, [nw.SATURATED, nw.IRQ_STATUS])
++    t = b.irq(t)
++    t = b.write(t, nw.IRQ_STATUS, 0x20)
++    t = b.irq(t + 4)
++    b.reads(t, [nw.SATURATED, nw.IRQ_STATUS, nw.FRAMES])
++    return b
++
++
  # RUN: workload
  
  def run_workload():
-@@ -806,7 +849,10 @@
+@@ -561,7 +631,9 @@
+         t = b.reads(t, [nw.SHOTS, nw.FRAMES, nw.LANDED])
+     t = b.counters(t)
+     b.checks.append(check_window_coverage(set(range(4, 4 + len(scripts)))))
+-    return b
++
++    # a last frame that loses counts in zones 4, 1, 2 and 3
++    return saturation_tail(b, t, (4, 1, 2, 3))
+ 
+ 
+ def zone_hits(zone, coarse, fines):
+@@ -806,7 +878,10 @@
      end = marks[3] + 80
      b.end(end)
      t = b.ev(end + READOUT_GAP, "wait_frames")
@@ -345,7 +383,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return b
  
  
-@@ -834,7 +880,7 @@
+@@ -834,7 +909,7 @@
      t = b.read(max(t, 300), nw.STATUS)
  
      # unlisted addresses
@@ -354,7 +392,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      for addr in unlisted:
          t = b.write(t, addr, 0xFFFFFFFF)
      t = b.reads(t, unlisted + [nw.IRQ_ENABLE, nw.MASK + 60, nw.READBACK_ADDR, nw.IRQ_STATUS])
-@@ -878,7 +924,8 @@
+@@ -878,7 +953,8 @@
              t = b.read(t, addr)
  
      # read-only registers ignore writes
@@ -364,7 +402,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      for addr in read_only:
          t = b.write(t, addr, 0xFFFFFFFF)
      t = b.reads(t, read_only)
-@@ -980,6 +1027,29 @@
+@@ -980,6 +1056,29 @@
      t = b.write(t, nw.COMMAND, 0x1, 0x1)
      t = b.counters(t + 10)
      t = b.reads(t, [nw.IRQ_STATUS, nw.STATUS])
@@ -394,7 +432,20 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      b.irq(t)
      return b
  
-@@ -1217,6 +1287,75 @@
+@@ -1104,8 +1203,10 @@
+     t = b.counters(t)
+     t = b.conserve(t)
+     t = b.reads(t, [nw.IRQ_STATUS])
+-    b.irq(t)
+-    return b
++    t = b.irq(t)
++
++    # a last frame that loses counts in zones 0, 5, 14 and 7
++    return saturation_tail(b, t, (0, 5, 14, 7))
+ 
+ 
+ # RUN: masks
+@@ -1217,6 +1318,75 @@
      t = b.read(t, nw.IRQ_STATUS)
      t = b.irq(t)
      t = b.write(t, nw.IRQ_STATUS, 0x08)
@@ -470,7 +521,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      b.irq(t + 4)
      return b
  
-@@ -1328,7 +1467,25 @@
+@@ -1328,7 +1498,25 @@
      t = b.ev(start + 240 + READOUT_GAP, "wait_frames")
      t = b.counters(t)
  
@@ -497,7 +548,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      start = t + 40
      b.ready(start - 10, "credit", 100)
      scripted_frame(b, start, [start + 50, start + 130], [other(), other(), other()], start + 240)
-@@ -1348,11 +1505,12 @@
+@@ -1348,11 +1536,12 @@
      release = t + 20
      b.ev(release, "core_release", strict=True, start=True, phase=0)
      b.read(None, nw.READBACK_DATA)
@@ -511,7 +562,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      first = release + 280
      t = b.reads(first - 10, [nw.STATUS, nw.READBACK_DATA])
      marks = [first, first + 100]
-@@ -1370,7 +1528,7 @@
+@@ -1370,7 +1559,7 @@
      t = b.counters(t + 100)
      t = b.reads(t, [nw.IRQ_STATUS, nw.LANE_OFFSET])
  
@@ -520,7 +571,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      start = t + 40
      b.start(start)
      b.marker(start + 20)
-@@ -1386,7 +1544,7 @@
+@@ -1386,7 +1575,7 @@
      t = b.counters(release + 100)
      t = b.reads(t + 200, [nw.STATUS, nw.DROP_IDLE])
  
@@ -529,7 +580,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      start = t + 40
      b.marker(start - 30)
      b.sc.group("cut", 100)
-@@ -1411,7 +1569,7 @@
+@@ -1411,7 +1600,7 @@
      t = b.counters(t)
      t = b.ready(t, "high")
  
@@ -538,49 +589,19 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      start = t + 60
      b.marker(start - 30)
      extra = [(zone, tm(250, zone)) for zone in range(16)] + [(zone, tm(1, zone)) for zone in range(16)]
-@@ -1599,6 +1757,32 @@
-     return b
- 
- 
-+# RUNS: saturation
+@@ -1507,8 +1696,10 @@
+     b.end(end)
+     t = b.ev(end + READOUT_GAP, "wait_frames")
+     t = b.counters(t)
+-    b.reads(t, [nw.IRQ_STATUS, nw.STATUS])
+-    return b
++    t = b.reads(t, [nw.IRQ_STATUS, nw.STATUS])
 +
-+def run_saturation(name, seed, zones):
-+    # One frame in which each bank loses counts in one zone. A bank takes about one count a cycle, so one stimulus
-+    # holds one such frame, and the three runs together with masks, reset_core and forwarding set every zone's flag.
-+    b = Builder(name, seed)
-+    t = b.init()
-+    b.marker(250)
-+    t = b.write(t, nw.IRQ_ENABLE, 0x20)
-+    lanes = []
-+    for lane, zone in enumerate(zones):
-+        coarse = (37 * zone + seed) % 256
-+        lanes.append(repeat(zone, coarse, (5 * zone + seed) % 32, 65536 + lane)
-+                     + repeat(zone, (coarse + 1) % 256, (3 * zone) % 32, 6 + lane))
-+    tail = saturation_frame(b, max(t + 40, 320), lanes)
-+    end = tail + nw.GUARD_END
-+    b.end(end)
-+    b.checks.append(check_saturation(1, set(zones)))
-+    t = b.ev(end + READOUT_GAP, "wait_frames")
-+    t = b.reads(t, [nw.SATURATED, nw.IRQ_STATUS])
-+    t = b.irq(t)
-+    t = b.write(t, nw.IRQ_STATUS, 0x20)
-+    t = b.irq(t + 4)
-+    b.reads(t, [nw.SATURATED, nw.IRQ_STATUS, nw.FRAMES])
-+    return b
-+
- # RUNS: random
- 
- def run_random(name, seed):
-@@ -1677,6 +1861,9 @@
-     "random_b": lambda: run_random("random_b", 202),
-     "workload": run_workload,
-     "ties": run_ties,
-+    "saturation_a": lambda: run_saturation("saturation_a", 11, (4, 1, 2, 3)),
-+    "saturation_b": lambda: run_saturation("saturation_b", 23, (0, 5, 14, 7)),
-+    "saturation_c": lambda: run_saturation("saturation_c", 37, (8, 9, 6, 11)),
- }
++    # a last frame that loses counts in zones 8, 9, 6 and 11
++    return saturation_tail(b, t, (8, 9, 6, 11))
  
  
+ # RUN: ties
 diff -ruN a/model/nw_model.py b/model/nw_model.py
 --- a/model/nw_model.py
 +++ b/model/nw_model.py
@@ -800,18 +821,3 @@ diff -ruN a/model/nw_model.py b/model/nw_model.py
  if __name__ == "__main__":
      if len(sys.argv) > 1 and sys.argv[1] not in ("--self-test",):
          print("usage: nw_model.py [--self-test]")
-diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -49,7 +49,10 @@
-       "+test=reset_cfg",
-       "+test=random_a",
-       "+test=random_b",
--      "+test=ties"
-+      "+test=ties",
-+      "+test=saturation_a",
-+      "+test=saturation_b",
-+      "+test=saturation_c"
-     ]
-   },
-   "spec": "doc/interface.rst",
