@@ -207,7 +207,7 @@ Release 1.3 adds a saturation flag for each zone, its copy into ``SATURATED`` at
      - The specification gives a flag up to four sources, one from each bank, indexed by ``c5_addr[8:7]``. Zone z lives only in bank z[1:0], so built as written a lost count of zone 6 (bank 2, ``c5_addr[8:7]`` = 1) sets the flag of zone 1 or of every zone with zone[3:2] = 1.
      - minor
      - The flag of zone z has one source, bank z[1:0]'s ``c5_lost`` when ``c5_addr[8:7]`` equals z[3:2].
-     - bench ``test=masks``, ``test=reset_core``, ``test=forwarding`` and ``test=registers`` of the patched copy, which flag seven zones and check four more stay clear, and (after release 1.3) ``test=saturation_a`` to ``test=saturation_c``, each a frame in which every bank loses counts in one zone, so that every zone's flag is set in some run
+     - bench ``test=masks``, ``test=reset_core``, ``test=forwarding`` and ``test=registers`` of the patched copy, which flag seven zones and check four more stay clear, and (after release 1.3) ``test=windows``, ``test=shots`` and ``test=reset_cfg`` of the patched copy, each ending with a frame in which every bank loses counts in one zone, so that every zone's flag is set in some run
    * - SR8
      - ``c5_lost`` sits beside the write word on the bank's gated pipeline clock, has no stated reset, and the flags take it without the C5 valid. If a bank's last update of a frame loses a count and the gate then stops, ``c5_lost`` stays 1 and sets the flag again after the next frame opens, and after a core reset it is unknown, and so are ``SATURATED`` and ``cfg_irq``.
      - serious

@@ -171,4 +171,4 @@ Not run or not checked
 - The lock was compared by ``signoff lock`` in the working checkout, not inside the sign-off runs.
 - The ``--release`` run leaves out the kit's extra DRC rules at this size. The run inside ``make signoff`` ran them (862 rules in 37 minutes).
 - The setup margin of 5 ps on the zone flags' clear stands as in r25. The layout repeats only at six flow threads.
-- The mutation check's three survivors on the patched copy are mutants 11 and 17 (release 1.2's survivors 12 and 16 of the verification notes, drawn under new numbers) and mutant 32, which inverts the frame-open clear of one zone's saturation flag (zone 1, read from the mutated netlist). No run of the copy makes zone 1 lose a count, so its flag is zero with and without the mutant. It survived in r25's run too, where it was not listed. It is a weakness of the copy's runs, which flag only seven zones, and is listed in the verification notes.
+- The mutation check's three survivors on the patched copy are mutants 11 and 17 (release 1.2's survivors 12 and 16 of the verification notes, drawn under new numbers) and mutant 32, which inverts the frame-open clear of one zone's saturation flag (zone 1, read from the mutated netlist). No run of the copy makes zone 1 lose a count, so its flag is zero with and without the mutant. It survived in r25's run too, where it was not listed. It was a weakness of the copy's runs, which flagged only seven zones. After this release, commit 53ed627 ends three runs of the copy with a saturating frame, and run r27 on this layout catches it (``r27_bench.rst``).

@@ -369,3 +369,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 65,984 (sign-off)
      - 1,088,800 (sign-off)
      - ``r26_release.rst``
+   * - r27
+     - 53ed627
+     - release 1.3's layout (r26's build) judged with the patched copy's runs extended by saturating frames; SIGNOFF PASS, mutant 32 caught (28 of 30)
+     - +0.005 (sign-off)
+     - 0 (sign-off)
+     - +0.060 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 65,984 (sign-off)
+     - 1,088,800 (sign-off)
+     - ``r27_bench.rst``

@@ -19,7 +19,17 @@ Release 1.3 adds the saturation report (a flag for each zone that lost a coarse 
 
 The candidate, run r25, was built by the stage of commit 888fe47 from copies of its scripts, and passed every check of a whole sign-off run but two items of bookkeeping (pending rows and recorded figures of r22, `runs/r25_candidate.rst`). The release run r26 rebuilt it by `make sat` of the committed scripts bit for bit (the routed and final databases, DEF and netlist; the GDS apart from its record dates) and passed: frozen (no start cell moved or removed, the clock tree unchanged but its 38 new sinks), equivalence and the RTL check, setup (+0.005 ns, slow) and hold (+0.060 ns, fast) in both modes at every corner, electrical, DRC, LVS, IR drop and every goal, with 65,984 placed cells against 66,000, 1,088,800 um2 against 1,090,000, 86.79 mW against 100 and 242 cells added against 600. `signoff/pending` is empty. The views under `views/` are built from r25's layout and equal r26's rebuilt ones.
 
-CI (`.ci/run`, which calls `make ci`) passed all ten steps, the patched copy's lock, design and bench among them, on a fresh clone of commit 9143a3344ed07f932e4b5d474b43435f41750d91 with an empty HOME (8 threads, 8 minutes, while the release run's synthesis and placement ran beside it).
+After the release, commit 53ed627 changed only the patched copy's generator: `windows`, `shots` and `reset_cfg` of the copy end with a frame in which each bank loses counts in one zone, so that every zone's saturation flag is set in some run. Mutant 32 of release 1.3's draw (zone 1's frame-open clear inverted) had survived r25 and r26, since no run made zone 1 lose a count. A whole sign-off run of that commit's configuration on release 1.3's layout, run r27, passed (`SIGNOFF PASS narwhal_hst-sat: 31 passed`), with 28 of 30 mutants caught and every layout figure as in r26 (`runs/r27_bench.rst`). Release 1.3 stays commit 9143a33; the layout is the same.
+
+CI (`.ci/run`, which calls `make ci`) passed all ten steps, the patched copy's lock, design and bench among them, on a fresh clone of commit 53ed6276e625f8e8856cbb7caad5ef8efb64621a with an empty HOME (6 threads, 11.5 minutes, beside run r27), and before that on 9143a3344ed07f932e4b5d474b43435f41750d91 (8 threads, 8 minutes).
+
+What stays open after release 1.3:
+
+- The setup margin is 5 ps, on the zone flags' clear (the frame-open pulse through `shadow_enable` to `zone_saturated[0]`, a flop on a clock leaf about 1 mm from its logic). The layout repeats only at six flow threads.
+- The mutation check's four survivors on the patched copy are release 1.2's, which change no output that the interface specification fixes (`doc/verification.rst`, section on mutants).
+- By the sets of zones that the copy's runs flag, 14 of the 120 two-zone swaps of the flags change no read of `SATURATED` (computed from the generator's checks, not simulated).
+- A read of `SATURATED` or a write-one-to-clear of bit 5 on the exact edge of the copy rests on the design review alone, since the bench has no event timed to a design edge.
+- `signoff/pending` is empty.
 
 ## Targets and results
 
