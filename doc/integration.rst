@@ -158,7 +158,7 @@ Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, ordered by placement: 1
 Supply
 ------
 
-The block's supply pins are its TopMetal1 straps, 2.2 um wide and running north to south over the whole block: 31 VDD straps with left edges at x = 50.3 + 75.6 k um and 31 VSS straps at x = 12.5 + 75.6 k um. The block has no ring. The SRAM array supply is tied to VDD inside the block.
+The block's supply pins are its TopMetal1 straps, 2.2 um wide and running north to south over the whole block: 31 VDD straps with left edges at x = 51.26 + 75.6 k um and 31 VSS straps at x = 13.46 + 75.6 k um. The block has no ring. The SRAM array supply is tied to VDD inside the block.
 
 Release 1.3 (runs r25 and r26) draws 86.79 mW at the typical corner on the sustained workload: 31.20 mW in the SRAMs, 27.12 mW in the flops and latches, 19.96 mW in the clock tree and its gates and 8.52 mW in the other logic, of which 0.02 mW is leakage. Release 1.2 draws 86.57 mW. Static IR drop was analysed at that power, with the grid fed where the chip's TopMetal2 straps cross the block's straps, taken as horizontal TopMetal2 straps every 150 um. The block's own drop on r25 is 0.101% on VSS (1.22 mV) and 0.157% on VDD (1.88 mV), which leaves 2.90% and 2.84% of the 3% per rail to the chip's grid down to its TopMetal2 straps.
 

@@ -152,6 +152,8 @@ Frame control
 
 ``seq_frame_start`` opens a frame and ``seq_frame_end`` closes it. A closed frame is drained, streamed on the ``dsp_`` port and cleared, and the block is then idle. The frame state is readable in ``STATUS``.
 
+Each pulse passes two input registers. A pulse sampled on ``clk_core`` edge k is judged against the state just before edge k + 2, and the change it makes takes effect on edge k + 2. A read of ``STATUS`` accepted on edge k + 4 or later sees that change.
+
 .. list-table::
    :header-rows: 1
 
@@ -182,7 +184,7 @@ Frame control
      - outcome
    * - start
      - idle
-     - the frame opens in the next cycle
+     - the frame opens on edge k + 2
    * - start
      - clearing, draining or readout, no start held
      - the start is held, and the frame opens in the cycle after the block becomes idle
@@ -191,7 +193,7 @@ Frame control
      - ignored, ``SEQ_ERRORS`` counts one, interrupt ``SEQ_ERROR``
    * - end
      - open
-     - the frame closes in the next cycle
+     - the frame closes on edge k + 2
    * - end
      - any other, with a start held
      - the held start and this end are both cancelled, ``FRAMES_LOST`` counts one, interrupt ``FRAME_LOST``
@@ -231,7 +233,7 @@ Fine beat ``j`` (0 to 511) carries words ``2m`` (bits 31:0) and ``2m + 1`` (bits
 Registers
 ---------
 
-Registers are 32 bits at word-aligned byte addresses, and read data is taken on the ``clk_cfg`` edge that accepts the read address. Write strobes select bytes. Reads of unlisted addresses return zero and writes to them are ignored, both with OKAY. Counters are 32 bits, wrap, live in the ``clk_core`` domain, and are cleared by a core reset and by the ``CLEAR_COUNTERS`` command. Read-only and command registers ignore writes of other fields.
+Registers are 32 bits at word-aligned byte addresses, and read data is taken on the ``clk_cfg`` edge that accepts the read address. Address bits 1:0 are ignored. Write strobes select bytes. Reads of unlisted addresses return zero and writes to them are ignored, both with OKAY. Counters are 32 bits, wrap, live in the ``clk_core`` domain, and are cleared by a core reset and by the ``CLEAR_COUNTERS`` command. Read-only and command registers ignore writes of other fields.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +252,7 @@ Registers are 32 bits at word-aligned byte addresses, and read data is taken on 
      - ``STATUS``
      - RO
      - 
-     - [2:0] frame state, [3] start held, [4] core in reset, [5] read-back busy
+     - [2:0] frame state, [3] start held, [4] core in reset, [5] read-back busy. Bits 3:0 show the frame state and start held one ``clk_core`` cycle after they change
    * - 0x008
      - ``COMMAND``
      - WO
@@ -300,7 +302,7 @@ Registers are 32 bits at word-aligned byte addresses, and read data is taken on 
      - ``DROP_IDLE``
      - RO
      - 0
-     - timestamps dropped with no frame open, or before a lane's first marker after a flush
+     - timestamps dropped with no frame open, or before a lane's first marker after a flush, whatever their corrected time
    * - 0x094
      - ``DROP_RANGE``
      - RO
@@ -315,7 +317,7 @@ Registers are 32 bits at word-aligned byte addresses, and read data is taken on 
      - ``SHOTS``
      - RO
      - 0
-     - markers read while the current or last frame was open
+     - markers read while the current or last frame was open, cleared at frame open, by a core reset and by ``CLEAR_COUNTERS``
    * - 0x0AC
      - ``SATURATED``
      - RO
@@ -325,14 +327,14 @@ Registers are 32 bits at word-aligned byte addresses, and read data is taken on 
      - ``READBACK_ADDR``
      - RW
      - 0
-     - [7:0] bin, [11:8] zone; a write starts a coarse read-back
+     - [7:0] bin, [11:8] zone. A write starts a coarse read-back whatever its strobes, and the strobes select only which address bytes change
    * - 0x104
      - ``READBACK_DATA``
      - RO
      - 0
      - [15:0] count, [16] busy, [17] error
 
-``cfg_irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``FRAME_DONE`` is set when a frame record has been streamed to its last beat, ``OVERFLOW`` when any lane FIFO drops a timestamp, ``READBACK_ERROR`` when a read-back ends in error, and ``SATURATED`` together with ``FRAME_DONE`` when the frame just streamed lost a coarse count in any zone.
+``cfg_irq`` is registered. It is high in the ``clk_cfg`` cycle after one in which a bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``FRAME_DONE`` is set when a frame record has been streamed to its last beat, ``OVERFLOW`` when any lane FIFO drops a timestamp, ``READBACK_ERROR`` when a read-back ends in error, and ``SATURATED`` together with ``FRAME_DONE`` when the frame just streamed lost a coarse count in any zone.
 
 ``SATURATED`` lives in the ``clk_core`` domain like the counters. A core reset clears it, and a cfg reset and ``CLEAR_COUNTERS`` leave it unchanged.
 
@@ -356,7 +358,7 @@ Each reset is asserted asynchronously and released on the domain's own clock thr
    * - ``rst_core_n``
      - The lane FIFOs are flushed on both sides through one synchronizer into ``clk_tdc``, so all lanes leave the flush on the same edge and restart at the same marker. Frame state returns to clearing, an open frame or a stream in progress is abandoned without ``dsp_last``, counters and the frame number return to zero, and the coarse histograms, candidates and fine windows are cleared. A start that arrives during the clear, in the first cycle after release or later, is held and the frame opens when the clear ends. Registers keep their values. A pending read-back ends in error. The saturation flags and ``SATURATED`` clear, so an abandoned stream neither copies the flags nor sets ``IRQ_STATUS`` bit 5 (release 1.3).
    * - ``rst_cfg_n``
-     - Registers return to their reset values and ``IRQ_STATUS`` clears, bit 5 and its enable too. The saturation flags and ``SATURATED`` are kept. A copy whose held event is sampled by a ``clk_cfg`` edge after the cfg reset synchronizer has released sets its ``IRQ_STATUS`` bits, and an earlier one sets none, as for ``FRAME_DONE`` (release 1.3). A running frame continues with the offsets and masks copied at its start. A command is never repeated or lost by a reset of either domain: a ``CLEAR_COUNTERS`` written once clears the counters exactly once, unless the core is in reset when it is written.
+     - ``IRQ_ENABLE``, ``LANE_OFFSET``, ``MASK``, ``READBACK_ADDR`` and ``READBACK_DATA`` (count, busy and error) return to their reset values, and ``IRQ_STATUS`` clears, bit 5 and its enable too. The counters, the saturation flags and ``SATURATED`` are kept. A copy whose held event is sampled by a ``clk_cfg`` edge after the cfg reset synchronizer has released sets its ``IRQ_STATUS`` bits, and an earlier one sets none, as for ``FRAME_DONE`` (release 1.3). A running frame continues with the offsets and masks copied at its start. A command is never repeated or lost by a reset of either domain: a ``CLEAR_COUNTERS`` written once clears the counters exactly once, unless the core is in reset when it is written.
 
 Requests that meet
 ------------------

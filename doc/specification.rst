@@ -218,7 +218,7 @@ The ``clk_core`` tree follows the floorplan, because no routing layer crosses an
 - The free-running registers are split into regions: the four bank channels, the spine's north and south halves, the west strip and the east strip. Each region has a tap buffer fed from the trunk, and the tree under each tap and each gate stays inside its region. The spine's and the strips' taps sit at their registers' centroid, the channels' taps in the spine beside the channel.
 - Delay cells ahead of the earlier taps and clock gates bring the mean of every regional tree to one target, before the skew schedule is applied. The target is the latest regional tree or, where later, the point at which the SRAM branch and the tracker trees reach their offsets by added delay alone.
 - A tree buffer that drives more than eight pins gets a twin of its own cell on the same input net, and the two share its loads.
-- A leaf buffer, which drives only clock pins, is sized to its load: a buf_4 where its worst clock pin stays within 0.10 ns of slew at the slow corner, else a buf_8 within the 0.15 ns limit, else the buf_16 of the tree builder.
+- A leaf buffer, which drives only clock pins, becomes a buf_8 where its worst clock pin stays within the 0.15 ns slew limit at the slow corner, and otherwise keeps the buf_16 of the tree builder.
 
 The skew schedule is a committed table (pin, clock, offset, reason) with two groups:
 
