@@ -115,18 +115,22 @@ SRAM_LIBS = $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 .PHONY: eco-copy eco-synth sat
 
-# The copy is written in a scratch folder and synchronized by content, so that unchanged files keep
-# their dates.
+# A copy is written in a scratch folder and synchronized by content, so that unchanged files keep
+# their dates. The patches are applied in order, and the copy's cases are generated again.
+define patched_copy
+	rm -rf $(1).new
+	mkdir -p $(1).new $(1)
+	cp -r rtl tb model tests design.json $(1).new/
+	for patch in $(2); do patch -s -d $(1).new -p1 <$$patch || exit 1; done
+	cd $(1).new && python3 model/nw_model.py && python3 model/gen_cases.py >/dev/null
+	python3 scripts/eco_design.py $(1).new/design.json $(1) >$(1).design.json
+	mv $(1).design.json $(1).new/design.json
+	rsync -rc --delete $(1).new/ $(1)/
+	rm -rf $(1).new
+endef
+
 eco-copy:
-	rm -rf $(ECO_DIR)/copy.new
-	mkdir -p $(ECO_DIR)/copy.new $(ECO_COPY)
-	cp -r rtl tb model tests design.json $(ECO_DIR)/copy.new/
-	patch -s -d $(ECO_DIR)/copy.new -p1 <$(ECO_PATCH)
-	cd $(ECO_DIR)/copy.new && python3 model/nw_model.py && python3 model/gen_cases.py >/dev/null
-	python3 scripts/eco_design.py $(ECO_DIR)/copy.new/design.json $(ECO_COPY) >$(ECO_DIR)/design.json.new
-	mv $(ECO_DIR)/design.json.new $(ECO_DIR)/copy.new/design.json
-	rsync -rc --delete $(ECO_DIR)/copy.new/ $(ECO_COPY)/
-	rm -rf $(ECO_DIR)/copy.new
+	$(call patched_copy,$(ECO_COPY),$(ECO_PATCH))
 
 eco-synth: eco-copy
 	$(MAKE) synth FLOW_VARIANT=sat RTL_DIR=$(ECO_COPY)/rtl
@@ -178,6 +182,43 @@ $(SAT_RESULTS)/6_final.gds $(SAT_RESULTS)/5_route.odb $(SAT_RESULTS)/6_final.odb
 	$(ORFS_VARIANT)sat run RUN_SCRIPT=$(CURDIR)/flow/eco_antennas.tcl RUN_LOG_NAME_STEM=5_eco_antennas
 	$(ORFS_VARIANT)sat do-finish do-gds
 
+# RELEASE 1.4: READ-BACK ACROSS A CFG RESET
+# eco/readback_reset.patch changes release 1.3's copy again, and flow/eco_readback.tcl puts its three
+# gates onto release 1.3's final database as the variant readback. The synthesis of this copy is what
+# sign-off's equivalence check compares the final netlist with.
+RB_COPY = $(ECO_DIR)/copy_readback
+RB_PATCH = eco/readback_reset.patch
+RB_RESULTS = $(RESULTS_ROOT)/readback
+.PHONY: readback-copy readback-synth readback
+
+readback-copy:
+	$(call patched_copy,$(RB_COPY),$(ECO_PATCH) $(RB_PATCH))
+
+readback-synth: readback-copy
+	$(MAKE) synth FLOW_VARIANT=readback RTL_DIR=$(RB_COPY)/rtl
+
+RB_INPUTS = flow/eco_readback.tcl flow/eco_antennas.tcl flow/parasitics.tcl scripts/spef_drop_nets.py flow/fastroute.tcl \
+	constraints/func.sdc constraints/crossings.sdc
+$(RB_RESULTS)/readback_inputs.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum $(RB_INPUTS) >$@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Sign-off's parasitics of release 1.3's layout time the start nets while the gates are placed.
+PRE_RB = build/signoff/pre_readback/parasitics
+$(PRE_RB)/slow_1p08V_125C.spef $(PRE_RB)/fast_1p32V_m40C.spef &: $(SAT_RESULTS)/6_final.odb
+	signoff run signoff/narwhal_hst_sat.toml --only parasitics -j $(NUM_CORES) --out build/signoff/pre_readback
+
+readback: sat readback-synth $(RB_RESULTS)/6_final.gds
+$(RB_RESULTS)/6_final.gds $(RB_RESULTS)/5_route.odb $(RB_RESULTS)/6_final.odb &: $(SAT_RESULTS)/6_final.odb \
+		$(PRE_RB)/slow_1p08V_125C.spef $(RB_RESULTS)/readback_inputs.sha256
+	cp $(SAT_RESULTS)/6_final.odb $(RB_RESULTS)/5_3_base.odb
+	cp $(SAT_RESULTS)/6_final.sdc $(RB_RESULTS)/5_3_base.sdc
+	$(ORFS_VARIANT)readback run RUN_SCRIPT=$(CURDIR)/flow/eco_readback.tcl RUN_LOG_NAME_STEM=5_eco \
+		ECO_SPEF="$(call ECO_SPEF,readback)"
+	$(ORFS_VARIANT)readback run RUN_SCRIPT=$(CURDIR)/flow/eco_antennas.tcl RUN_LOG_NAME_STEM=5_eco_antennas
+	$(ORFS_VARIANT)readback do-finish do-gds
+
 # WIRE ESTIMATES
 # flow/parasitics.tcl is generated: the flow's wire values fitted to sign-off's extraction of a routed
 # layout (FIT_VARIANT, with sign-off's parasitics and layout export of it in FIT_SIGNOFF).
@@ -201,7 +242,7 @@ wire-rc-fit:
 # own with its corner's parasitics, since with several corners loaded the fast view would take the
 # slow clock-to-output delays.
 VIEWS ?= build/views
-VIEWS_VARIANT ?= sat
+VIEWS_VARIANT ?= readback
 VIEWS_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/narwhal_hst/$(VIEWS_VARIANT)
 VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_CORNERS = slow typ fast
@@ -215,7 +256,7 @@ C_UNIT_slow = 1.12
 C_UNIT_typ = 1
 C_UNIT_fast = 0.88
 # Rule prerequisites are expanded where the rule is read, so the lists come first.
-VIEWS_LAYOUT_NAME ?= run r25, release 1.3 candidate
+VIEWS_LAYOUT_NAME ?= run r28, release 1.4 candidate
 VIEWS_HANDOFF = $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner).sdc))
 VIEWS_FILES = $(addprefix $(VIEWS)/,narwhal_hst.gds narwhal_hst.lef narwhal_hst.v narwhal_hst_physical.v \
 	$(foreach corner,$(VIEWS_CORNERS),narwhal_hst_$(corner).spef narwhal_hst_$(corner).lib) \
@@ -324,10 +365,11 @@ views-sdc-check:
 	grep -q "^FAIL  budget  .* clk_core " $(VIEWS)/work/handoff_wrong_pin.log
 
 # SIGN-OFF
-# Rebuilds release 1.2 to GDS and release 1.3's ECO on it, runs the sign-off command on both
-# configurations side by side, and the project's own checks on release 1.3's layout.
-SIGNOFF_OUT ?= build/signoff/narwhal_hst-sat
-SIGNOFF_OUT_1_2 ?= build/signoff/narwhal_hst
+# Rebuilds release 1.2 to GDS, release 1.3's ECO on it and release 1.4's ECO on that, runs the sign-off
+# command on the configurations of releases 1.4 and 1.3 side by side, and the project's own checks on
+# release 1.4's layout.
+SIGNOFF_OUT ?= build/signoff/narwhal_hst-readback
+SIGNOFF_OUT_1_3 ?= build/signoff/narwhal_hst-sat
 # Sign-off only reads the layout, so its thread count can differ from the flow's.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 .PHONY: signoff own-checks
@@ -337,17 +379,17 @@ SCAN_SPREAD ?= 4
 # The own checks run whatever the verdicts, and the target then fails if either sign-off failed.
 # Sign-off has lines of its own, since make -n runs every line that calls make.
 signoff: views
-	(signoff run signoff/narwhal_hst.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_1_2) -v >build/signoff_1_2.log 2>&1; \
-		echo $$? >build/signoff_1_2.status) & \
-	(signoff run signoff/narwhal_hst_sat.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) -v >build/signoff.log 2>&1; \
+	(signoff run signoff/narwhal_hst_sat.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_1_3) -v >build/signoff_1_3.log 2>&1; \
+		echo $$? >build/signoff_1_3.status) & \
+	(signoff run signoff/narwhal_hst_readback.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) -v >build/signoff.log 2>&1; \
 		echo $$? >build/signoff.status) & \
-	wait; tail -n 5 build/signoff_1_2.log; tail -n 60 build/signoff.log
+	wait; tail -n 5 build/signoff_1_3.log; tail -n 60 build/signoff.log
 	$(MAKE) own-checks
-	exit $$(( $$(cat build/signoff_1_2.status) | $$(cat build/signoff.status) ))
+	exit $$(( $$(cat build/signoff_1_3.status) | $$(cat build/signoff.status) ))
 
 own-checks:
 	scripts/xcheck.sh --self-test
-	RTL_DIR=$(ECO_COPY)/rtl scripts/xcheck.sh
+	RTL_DIR=$(RB_COPY)/rtl scripts/xcheck.sh
 	$(MAKE) check-gds-extent
 	SCAN_SPREAD=$(SCAN_SPREAD) scripts/scan_shift.sh $(SIGNOFF_OUT)/layout/final.v
 	CLOCK_ODB=$(VIEWS_RESULTS)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \

@@ -134,7 +134,7 @@ Each reset port is asserted asynchronously, with no timing requirement beyond th
 Registers
 ---------
 
-The register map is given in the interface specification. Software tells the releases apart by ``ID[7:0]``: 0x01 for release 1.2 and 0x02 for release 1.3. Release 1.3 adds one register and one interrupt, and changes nothing else that software sees.
+The register map is given in the interface specification. ``ID[7:0]`` is 0x01 in release 1.2 and 0x02 in releases 1.3 and 1.4. Release 1.3 adds one register and one interrupt, and changes nothing else that software sees. Release 1.4 keeps the register map and ``ID`` of release 1.3 and changes only what becomes of a read-back pending at a cfg reset (interface specification, section Resets), so software cannot tell it from release 1.3 by a register.
 
 .. list-table::
    :header-rows: 1

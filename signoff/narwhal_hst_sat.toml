@@ -37,11 +37,3 @@ reason = "the 38 flops that the saturation report adds, each a new sink of an ex
 figure = "cells_added"
 max = 600
 
-# The committed abstract and timing views are the ones that make views rebuilds from the judged layout.
-[[rebuilt]]
-committed = "views/narwhal_hst.lef"
-built = "build/views/narwhal_hst.lef"
-
-[[rebuilt]]
-committed = "views/narwhal_hst_*.lib"
-built = "build/views/narwhal_hst_*.lib"
