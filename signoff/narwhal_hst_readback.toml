@@ -34,6 +34,8 @@ max = 20
 name = "readback_unchanged"
 build = "make readback-copy && patch -s -R -d build/eco/copy_readback -p1 <eco/readback_reset.patch"
 fails = "bench"
+# The build folder is over 3 GB, so the copies take the larger stimulus files only when named here.
+needs = ["build/eco/copy_readback/tests/cases/*/stim.hex"]
 
 # The committed abstract and timing views are the ones that make views rebuilds from the judged layout.
 [[rebuilt]]
