@@ -100,7 +100,25 @@ Budgets count from the mean clock arrival at the block's registers, in the funct
 Clocks
 ------
 
-``clk_cfg`` must be ``clk_core`` divided by two at the top, with rising edges aligned at the block's pins, because the paths between the two domains are timed. ``clk_tdc`` is asynchronous to both. The three trees are balanced to one mean insertion delay at the slow corner, and the chip's tree must balance its own registers on each interface against the insertion that the timing views give.
+``clk_cfg`` must be ``clk_core`` divided by two at the top, with rising edges aligned at the block's pins within the bounds below, because the paths between the two domains are timed. The timing views carry only the clock-tree arcs of ``clk_cfg``, so a top level timed with them cannot see a skew between the two pins, and the bounds must be held by the chip's tree. A later ``clk_cfg`` takes hold slack from the core-to-cfg paths and setup slack from the cfg-to-core paths, and an earlier one the reverse. The bounds are the smaller slack in each case, from the worst register paths of each direction on the layout of the release 1.4 candidate (run r28, sign-off's extraction, ``scripts/crossing_margins.tcl``). At both corners hold sets them, and setup leaves at least 3.8 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_cfg`` early by at most
+     - ``clk_cfg`` late by at most
+     - worst paths
+   * - slow
+     - 0.333 ns
+     - 0.623 ns
+     - hold 0.333 ns from ``mask_high_reg[11]`` into its shadow copy, hold 0.623 ns from ``event_hold[3]`` into ``irq_status[3]``
+   * - fast
+     - 0.060 ns
+     - 0.229 ns
+     - hold 0.060 ns from ``mask_low_reg[21]`` into its shadow copy, hold 0.229 ns from ``event_hold[3]`` into ``irq_status[3]``
+
+A skew at the bound leaves the worst crossing path with no margin. ``clk_tdc`` is asynchronous to both. The three trees are balanced to one mean insertion delay at the slow corner, and the chip's tree must balance its own registers on each interface against the insertion that the timing views give.
 
 .. list-table::
    :header-rows: 1

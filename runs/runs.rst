@@ -380,3 +380,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 65,984 (sign-off)
      - 1,088,800 (sign-off)
      - ``r27_bench.rst``
+   * - r28
+     - f788384
+     - release 1.4 candidate: the read-back gates on release 1.3's final database (4 cells added, 161 nets rerouted); whole sign-off run of ``narwhal_hst-readback`` failed only the fault check (its clean copy lacked files over 1 MB); with commit 1ce5476's configuration SIGNOFF PASS, own checks pass
+     - +0.005 (sign-off)
+     - 0 (sign-off)
+     - +0.060 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 65,997 (sign-off)
+     - 1,088,892 (sign-off)
+     - ``r28_candidate.rst``

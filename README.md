@@ -2,72 +2,80 @@
 
 Narwhal-HST is the partial-histogram engine of an automotive scanning lidar receiver. One block serves the 16 zones of one half of a scan column: four converter lanes deliver 13-bit timestamps (250 ps bins over a 2.048 us shot), every timestamp updates its zone's 256-bin coarse histogram and, inside one of the zone's two fine windows, a 64-bin fine histogram. At frame end the block streams each zone's best coarse bins and its fine windows to the peak-extraction DSP and clears both histograms. It is one flat block on IHP SG13G2 at 120 MHz, with eight two-port SRAMs and three clocks.
 
-![routed layout of release 1.3 (runs r25 and r26, release 1.2's layout with the ECO's added cells in black), cells coloured by unit](runs/r25_candidate.png)
+![routed layout of the release 1.4 candidate (run r28, release 1.2's layout with the cells of the two ECOs in black), cells coloured by unit](runs/r28_candidate.png)
 
 ## State
 
 | release | commit | run | verdict |
 |---|---|---|---|
+| 1.4 candidate | 1ce5476 (layout and views of 05d882c3c2b0e2485e83e502bf577ac88b862661) | r28 | SIGNOFF PASS of the candidate's build; not yet made by `make signoff` from a clean checkout |
 | 1.3 | 9143a3344ed07f932e4b5d474b43435f41750d91 | r26 (the layout of the candidate r25) | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
 | 1.2 | a7e53c09e23d5e6addcf2f2f06dd7c2227e50741 | r19 | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
 | 1.1 | a87528abd7f8b8f0915fef377153242a00b1cdbe | r12 | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
 | 1.0 | 4c8ab577ea36b2d6db3a39b59af00e4f334c1b14 | r06 after ECO round 1 | not signed off |
 
-A release is built by `make signoff` from a clean checkout of its commit. Release 1.3 is the signed-off release: one `make signoff NUM_CORES=6 SIGNOFF_JOBS=7` from a clean checkout of commit 9143a3344ed07f932e4b5d474b43435f41750d91, run r26, rebuilt release 1.2 and then release 1.3's ECO, and ended in `SIGNOFF PASS narwhal_hst-sat: 31 passed; not applicable: lock, levels, faults` for release 1.3 and `SIGNOFF PASS narwhal_hst: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` for release 1.2, with every own check passing; `signoff run signoff/narwhal_hst_sat.toml --release` on the same output also passed (`runs/r26_release.rst`). Release 1.2 (run r19, `runs/r19_release.rst`) does the work of release 1.1 with 65,688 placed cells against 79,062 and 86.57 mW against 112.3 mW.
+A release is built by `make signoff` from a clean checkout of its commit. Release 1.3 is the signed-off release. Release 1.4 is a candidate: its layout passes sign-off (run r28), but the one `make signoff` from a clean checkout that makes it a release has not passed yet.
+
+Release 1.4 changes what becomes of a read-back pending at a cfg reset. A read-back written before a cfg reset could be answered with its old bin's count in place of one written after the reset (interface specification, section Resets). The core now drops a waiting read-back and makes an issued one stale in every cycle in which it reads the cfg domain in reset. It is a functional ECO on release 1.3's final database: release 1.2's RTL and release 1.3's patch stay, `eco/readback_reset.patch` changes release 1.3's patched copy (RTL, and a sweep in the generator's `reset_cfg` run that fails on release 1.3's RTL), and `flow/eco_readback.tcl` puts three gates on the data pins of the read-back registers and a buffer beside `cfg_run`, with every start cell in place. `signoff/narwhal_hst_readback.toml` judges it with a `[frozen]` table against release 1.3's database, release 1.2's goals, a goal of at most 20 added cells, and the fault `readback_unchanged`, which takes the patch back out of the copy's RTL and must make the bench fail. `ID[7:0]` stays 0x02, so software cannot tell release 1.4 from release 1.3 by a register.
 
 Release 1.3 adds the saturation report (a flag for each zone that lost a coarse count, the register `SATURATED` at 0x0AC, `IRQ_STATUS` bit 5 and `ID[7:0]` = 0x02) as a functional ECO on release 1.2's routed layout. Release 1.2's RTL, model, bench and flow stay as they were, so `make` still rebuilds release 1.2's database, and `eco/saturation.patch` changes a copy of them. `flow/eco_saturation.tcl` grafts the 38 new registers onto the final database with every start cell in place: their next state is `eco/saturation_next.sv`, mapped flat on nets that the database already has, and the terms of `eco/saturation_terms.sv` take over the read data and interrupt registers. To meet release 1.2's cell and area goals, which release 1.3 keeps, the stage also gives 972 start cells with wide slack a smaller drive in place, which the frozen placement allows (`runs/r23_resize.rst`, `runs/r24_estimates.rst`, `runs/r25_candidate.rst`).
 
-The candidate, run r25, was built by the stage of commit 888fe47 from copies of its scripts, and passed every check of a whole sign-off run but two items of bookkeeping (pending rows and recorded figures of r22, `runs/r25_candidate.rst`). The release run r26 rebuilt it by `make sat` of the committed scripts bit for bit (the routed and final databases, DEF and netlist; the GDS apart from its record dates) and passed: frozen (no start cell moved or removed, the clock tree unchanged but its 38 new sinks), equivalence and the RTL check, setup (+0.005 ns, slow) and hold (+0.060 ns, fast) in both modes at every corner, electrical, DRC, LVS, IR drop and every goal, with 65,984 placed cells against 66,000, 1,088,800 um2 against 1,090,000, 86.79 mW against 100 and 242 cells added against 600. `signoff/pending` is empty. The views under `views/` are built from r25's layout and equal r26's rebuilt ones.
+The candidate r28 (`runs/r28_candidate.rst`) was built by `make readback` of commit f788384's scripts on release 1.3's database, which `make sat` rebuilt with sign-off's slack of r26. Its first whole sign-off run passed every check but the fault check, whose clean copy lacked the copy's stimulus files over 1 MB; commit 1ce5476 names them under the fault's `needs`, and the whole run with that configuration ended in SIGNOFF PASS. Four cells were added and none removed, moved or resized, 161 nets were rerouted, and the antenna round added nine diodes. Setup is +0.005 ns (slow) and hold +0.060 ns (fast), as in release 1.3. The own checks passed on r28's export. The committed views are r28's: the LEF is unchanged, and the Liberty figures and achieved offsets differ from release 1.3's by about 1 ps.
 
-After the release, commit 53ed627 changed only the patched copy's generator: `windows`, `shots` and `reset_cfg` of the copy end with a frame in which each bank loses counts in one zone, so that every zone's saturation flag is set in some run. Mutant 32 of release 1.3's draw (zone 1's frame-open clear inverted) had survived r25 and r26, since no run made zone 1 lose a count. A whole sign-off run of that commit's configuration on release 1.3's layout, run r27, passed (`SIGNOFF PASS narwhal_hst-sat: 31 passed`), with 28 of 30 mutants caught and every layout figure as in r26 (`runs/r27_bench.rst`). Release 1.3 stays commit 9143a33; the layout is the same.
+A `make signoff NUM_CORES=6 SIGNOFF_JOBS=7` from a clean clone of 05d882c, whose configuration still lacks the fault's `needs`, was started at 05:33 UTC beside r28. Its outcome is in the run table when it has one.
 
-CI (`.ci/run`, which calls `make ci`) passed all ten steps, the patched copy's lock, design and bench among them, on a fresh clone of commit 53ed6276e625f8e8856cbb7caad5ef8efb64621a with an empty HOME (6 threads, 11.5 minutes, beside run r27), and before that on 9143a3344ed07f932e4b5d474b43435f41750d91 (8 threads, 8 minutes).
+CI (`.ci/run`, which calls `make ci`) passed all twelve steps, the copies of releases 1.3 and 1.4 with the sign-off of lock, design and bench of each among them, on a fresh clone of commit f788384 with an empty HOME (6 threads, 11 minutes).
 
-What stays open after release 1.3:
+What stays open:
 
+- Release 1.4 needs one `make signoff` of a clean checkout of its final commit, and `signoff run signoff/narwhal_hst_readback.toml --release` on that output.
+- Placed cells are 65,997 against release 1.2's goal of 66,000, which releases 1.3 and 1.4 keep.
 - The setup margin is 5 ps, on the zone flags' clear (the frame-open pulse through `shadow_enable` to `zone_saturated[0]`, a flop on a clock leaf about 1 mm from its logic). The layout repeats only at six flow threads.
-- The mutation check's four survivors on the patched copy are release 1.2's, which change no output that the interface specification fixes (`doc/verification.rst`, section on mutants).
-- By the sets of zones that the copy's runs flag, 14 of the 120 two-zone swaps of the flags change no read of `SATURATED` (computed from the generator's checks, not simulated).
+- `clk_cfg` may arrive at most 0.060 ns before `clk_core` at the pins at the fast corner (integration notes, section Clocks), set by the hold slack of a mask register into its shadow copy.
+- The test of release 1.4 reaches the stale mark of a read-back issued to its bank, not the drop of one still waiting in the core during a clear or a stream (verification notes, section on release 1.4).
+- The mutation check's four survivors are release 1.2's, which change no output that the interface specification fixes (`doc/verification.rst`, section on mutants).
+- By the sets of zones that the copy's runs flag, 14 of the 120 two-zone swaps of the saturation flags change no read of `SATURATED` (computed from the generator's checks, not simulated).
 - A read of `SATURATED` or a write-one-to-clear of bit 5 on the exact edge of the copy rests on the design review alone, since the bench has no event timed to a design edge.
 - `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures of release 1.2 from sign-off's run in r19 (a clean checkout of commit a7e53c09e23d5e6addcf2f2f06dd7c2227e50741), and of release 1.3 from sign-off's run in r26 (a clean checkout of commit 9143a3344ed07f932e4b5d474b43435f41750d91, the same layout and figures as the candidate r25), each with `scripts/clock_check.tcl` on sign-off's slow parasitics of its layout. Power splits are sign-off's own, by SRAMs, sequential cells, clock tree and the rest. Release 1.1's figures are in `runs/r12_release.rst`.
+Figures of the release 1.4 candidate from sign-off's run in r28 (the build of commit f788384's scripts, judged with commit 1ce5476's configuration), and of release 1.3 from sign-off's run in r26 (a clean checkout of commit 9143a3344ed07f932e4b5d474b43435f41750d91), each with `scripts/clock_check.tcl` on sign-off's slow parasitics of its layout. Power splits are sign-off's own, by SRAMs, sequential cells, clock tree and the rest. Release 1.2's figures are in `runs/r19_release.rst` and release 1.1's in `runs/r12_release.rst`.
 
-| target | requirement | release 1.3 (r26) | release 1.2 (r19) | met |
+| target | requirement | release 1.4 candidate (r28) | release 1.3 (r26) | met |
 |---|---|---|---|---|
-| clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV | setup WNS +0.005 ns (slow), hold WNS +0.060 ns (fast); recovery, removal and output hold met, both modes at every corner | setup WNS +0.459 ns (slow), hold WNS +0.071 ns (fast); recovery, removal and output hold met, both modes at every corner | yes, both |
+| clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV | setup WNS +0.005 ns (slow), hold WNS +0.060 ns (fast); recovery, removal and output hold met, both modes at every corner | setup WNS +0.005 ns (slow), hold WNS +0.060 ns (fast); recovery, removal and output hold met, both modes at every corner | yes, both |
 | throughput | 400 M/s with zones spread | 400 M/s (bench) | 400 M/s (bench) | yes, both |
 | readout | at most 600 cycles | 544 cycles (bench) | 544 cycles (bench) | yes, both |
-| cells | about 30,000 placed in the requirements; 66,400 synthesized and about 79,000 placed in the specification, section Budgets | 55,437 synthesized, 65,984 placed | 55,207 synthesized, 65,688 placed | see the specification |
-| outline | 2328.48 x 1663.20 um, 1.4:1 | same outline, 53.9% utilized; every layer of the GDS inside the die (`make check-gds-extent`) | same outline, 53.9% utilized after routing; every layer of the GDS inside the die | yes, both |
-| routing | no overflow, no violation | 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | 0 overflow (24.0% of the resources at global routing), 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | yes, both |
-| electrical | Liberty's slew, capacitance and fanout at every corner | no pin over at any corner | no pin over at any corner; worst SRAM input slew 0.540 ns against 0.595 | yes, both |
-| insertion delay | at most 2.7 ns | 2.081 / 1.804 / 1.822 ns (core / cfg / tdc) | 2.053 / 1.797 / 1.819 ns (core / cfg / tdc) | yes, both |
-| skew per domain | at most 0.8 ns with offsets | 0.582 / 0.136 / 0.200 ns | 0.585 / 0.140 / 0.200 ns | yes, both |
-| port registers | within 0.3 ns | 0.062 / 0.056 / 0.030 ns | 0.062 / 0.055 / 0.030 ns | yes, both |
-| skew schedule | each offset within 150 ps | SRAM pins -0.354 ns mean, worst 10 ps off; tracker registers +0.154 ns mean, worst 74 ps off | SRAM pins -0.350 ns mean, worst 6 ps off; tracker registers +0.155 ns mean, worst 79 ps off | yes, both |
+| cells | about 30,000 placed in the requirements; 66,400 synthesized and about 79,000 placed in the specification, section Budgets | 55,550 synthesized, 65,997 placed | 55,437 synthesized, 65,984 placed | see the specification |
+| outline | 2328.48 x 1663.20 um, 1.4:1 | same outline, 53.9% utilized; every layer of the GDS inside the die (`make check-gds-extent`) | same outline, 53.9% utilized; every layer of the GDS inside the die | yes, both |
+| routing | no overflow, no violation | 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | 0 router violations; sign-off's routing, antenna, DRC and LVS checks pass | yes, both |
+| electrical | Liberty's slew, capacitance and fanout at every corner | no pin over at any corner | no pin over at any corner | yes, both |
+| insertion delay | at most 2.7 ns | 2.080 / 1.805 / 1.820 ns (core / cfg / tdc) | 2.081 / 1.804 / 1.822 ns (core / cfg / tdc) | yes, both |
+| skew per domain | at most 0.8 ns with offsets | 0.581 / 0.136 / 0.198 ns | 0.582 / 0.136 / 0.200 ns | yes, both |
+| port registers | within 0.3 ns | 0.062 / 0.056 / 0.030 ns | 0.062 / 0.056 / 0.030 ns | yes, both |
+| skew schedule | each offset within 150 ps | SRAM pins -0.354 ns mean, worst 10 ps off; tracker registers +0.154 ns mean, worst 74 ps off | SRAM pins -0.354 ns mean, worst 10 ps off; tracker registers +0.154 ns mean, worst 74 ps off | yes, both |
 | hold buffers | under 8% of cell area | 715 buffers and delay cells, 1.07% | 715 buffers and delay cells, 1.07% | yes, both |
-| power | no limit; typical corner, sustained workload | 86.79 mW: SRAMs 31.20, sequential cells 27.12, clock tree 19.96, other logic 8.52 | 86.57 mW: SRAMs 31.20, sequential cells 26.92, clock tree 19.90, other logic 8.54 | no limit |
+| power | no limit; typical corner, sustained workload | 86.80 mW: SRAMs 31.20, sequential cells 27.12, clock tree 19.96, other logic 8.52 | 86.79 mW: SRAMs 31.20, sequential cells 27.12, clock tree 19.96, other logic 8.52 | no limit |
 | static IR drop | 3% per rail | 0.101% (VSS), 0.157% (VDD) | 0.101% (VSS), 0.157% (VDD) | yes, both |
-| scan | eight chains, every chain shifts | 8 chains of 1,037 or 1,041 flops (within four, as release 1.3 allows); shift simulation passes on sign-off's final netlist | 8 chains of 1,035 or 1,036 flops; shift simulation passes on sign-off's final netlist | yes, both |
-| placed cells, release 1.2 goal | at most 66,000 | 65,984 | 65,688 | yes, both |
-| cell area, release 1.2 goal | at most 1,090,000 um2 | 1,088,800 um2 | 1,088,350 um2 | yes, both |
-| power, release 1.2 goal | at most 100 mW | 86.79 mW | 86.57 mW | yes, both |
-| cells added, release 1.3 goal | at most 600 | 242 (none removed or moved, 972 resized) | | yes |
+| scan | eight chains, every chain shifts | 8 chains of 1,037 or 1,041 flops (within four, as release 1.3 allows); shift simulation passes on sign-off's final netlist | 8 chains of 1,037 or 1,041 flops; shift simulation passes on sign-off's final netlist | yes, both |
+| placed cells, release 1.2 goal | at most 66,000 | 65,997 | 65,984 | yes, both |
+| cell area, release 1.2 goal | at most 1,090,000 um2 | 1,088,892 um2 | 1,088,800 um2 | yes, both |
+| power, release 1.2 goal | at most 100 mW | 86.80 mW | 86.79 mW | yes, both |
+| cells added, release 1.3 goal | at most 600 against release 1.2 | | 242 (none removed or moved, 972 resized) | yes |
+| cells added, release 1.4 goal | at most 20 against release 1.3 | 4 (none removed, moved or resized; nine antenna diodes besides) | | yes |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.2, one module per file, top `narwhal_hst` |
-| `eco/` | release 1.3's change: the patch to release 1.2's RTL, model and bench, the terms that it adds to existing registers, and the next state of the registers that it adds |
+| `eco/` | release 1.3's change (the patch to release 1.2's RTL, model and bench, the terms that it adds to existing registers, and the next state of the registers that it adds) and release 1.4's patch to release 1.3's copy |
 | `tb/` | self-checking testbench and the four-state check |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration, the project's hooks (floorplan, grid, scan, tie sharing, clock tree), release 1.2's ECO round and release 1.3's ECO stage |
-| `signoff/` | sign-off configurations of release 1.2 (`narwhal_hst.toml`) and release 1.3 (`narwhal_hst_sat.toml`), their shared part and the locked limits |
+| `flow/` | ORFS configuration, the project's hooks (floorplan, grid, scan, tie sharing, clock tree), release 1.2's ECO round and the ECO stages of releases 1.3 and 1.4 |
+| `signoff/` | sign-off configurations of release 1.2 (`narwhal_hst.toml`), release 1.3 (`narwhal_hst_sat.toml`) and release 1.4 (`narwhal_hst_readback.toml`), their shared part and the locked limits |
 | `scripts/` | own checks and reports |
 | `doc/` | specification, interface, verification notes, design review |
 | `runs/` | table of runs, their records and `signoff.csv` |
@@ -76,13 +84,13 @@ Figures of release 1.2 from sign-off's run in r19 (a clean checkout of commit a7
 
 ## Tools
 
-The project needs the `signoff` command of this machine (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`. Only `SIGNOFF PASS` from `signoff run` signs a release off: `signoff/narwhal_hst_sat.toml` for release 1.3, `signoff/narwhal_hst.toml` for release 1.2.
+The project needs the `signoff` command of this machine (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`. Only `SIGNOFF PASS` from `signoff run` signs a release off: `signoff/narwhal_hst_readback.toml` for release 1.4, `signoff/narwhal_hst_sat.toml` for release 1.3, `signoff/narwhal_hst.toml` for release 1.2.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, sign-off of lock, design, bench, coverage and mutants, the patched copy of release 1.3 and its sign-off of lock, design and bench, the flow through global placement, the early sign-off on the placed database, the floorplan check and its bad inputs, and the four-state check |
+| `make ci` | the test command: model self-test, case check, sign-off of lock, design, bench, coverage and mutants, the patched copies of releases 1.3 and 1.4 and the sign-off of lock, design and bench of each, the flow through global placement, the early sign-off on the placed database, the floorplan check and its bad inputs, and the four-state check |
 | `make place` | synthesis, floorplan and placement under `build/flow` |
 | `make base` | the whole flow to GDS (variant `base`) |
 | `make eco` | the ECO stage: sign-off's parasitics of the base, the scheduled clock groups set on them, repair and reroute with `flow/eco.tcl`, antenna rounds with `flow/eco_antennas.tcl`, fill and GDS (variant `eco`) |
@@ -90,12 +98,15 @@ The project needs the `signoff` command of this machine (the project's sign-off)
 | `make eco-copy` | release 1.3's patched copy of the RTL, model and bench in `build/eco/copy`, with its cases generated again |
 | `make eco-synth` | synthesis of the patched copy (variant `sat`) |
 | `make sat` | release 1.3's ECO stage on release 1.2's final database: the new registers, their next state and the terms of `eco/` grafted by `flow/eco_saturation.tcl` (new flops on clock leaves with room, stitched into the chains by `flow/eco_scan.tcl`), repair on sign-off's parasitics with estimates for the nets that the graft touches, start cells downsized in place, incremental routing, antenna rounds, fill and GDS (variant `sat`) |
+| `make readback-copy` | release 1.4's copy: release 1.3's patch and then `eco/readback_reset.patch`, in `build/eco/copy_readback`, with its cases generated again |
+| `make readback-synth` | synthesis of release 1.4's copy (variant `readback`), which sign-off's equivalence check compares the final netlist with |
+| `make readback` | release 1.4's ECO stage on release 1.3's final database: `flow/eco_readback.tcl` puts three gates on the data pins of the read-back registers and a buffer for `cfg_run`, legalizes them with every start cell locked, routes the touched nets, runs the antenna rounds, fill and GDS (variant `readback`) |
 | `make wire-rc-fit` | fits the flow's wire estimates to sign-off's extraction of a routed layout and writes `flow/parasitics.tcl` |
-| `make views` | the hand-off views of the variant `sat` (release 1.3) into `build/views` (see below) |
+| `make views` | the hand-off views of the variant `readback` (release 1.4) into `build/views` (see below) |
 | `make views-refresh` | copies the rebuilt LEF, Liberty files and achieved skew schedule into `views/` |
 | `make views-check` | the LEF check and the Liberty check, each on the built view and on its bad input |
 | `make views-sdc-check` | the hand-off SDC check at the slow corner in both modes, and on its two bad inputs |
-| `make signoff` | rebuilds release 1.2 and release 1.3's ECO from a clean checkout, runs `signoff run` on both configurations side by side and the own checks on release 1.3's layout, and fails when either sign-off fails (`SIGNOFF_JOBS` sets each sign-off's thread count) |
+| `make signoff` | rebuilds release 1.2, release 1.3's ECO and release 1.4's ECO from a clean checkout, runs `signoff run` on the configurations of releases 1.4 and 1.3 side by side and the own checks on release 1.4's layout, and fails when either sign-off fails (`SIGNOFF_JOBS` sets each sign-off's thread count) |
 | `make own-checks` | the four-state check, the GDS extent check, the scan shift simulation of sign-off's final netlist, the clock check on sign-off's slow parasitics, the view checks and the hand-off SDC check |
 
 `build/` holds every result and is never committed. Flow stages rerun when the content of their inputs or of their section of `flow/config.mk` changes (`scripts/stage_stamps.py`), not when only their dates change.
