@@ -8,7 +8,7 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.4 candidate | 1ce5476 (layout and views of 05d882c3c2b0e2485e83e502bf577ac88b862661) | r28 | SIGNOFF PASS of the candidate's build; not yet made by `make signoff` from a clean checkout |
+| 1.4 candidate | 1ce5476aae75d48380bab3e4d55ef6d32b640756 (layout and views of 05d882c3c2b0e2485e83e502bf577ac88b862661) | r28 | SIGNOFF PASS of the candidate's build; not yet made by `make signoff` from a clean checkout |
 | 1.3 | 9143a3344ed07f932e4b5d474b43435f41750d91 | r26 (the layout of the candidate r25) | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
 | 1.2 | a7e53c09e23d5e6addcf2f2f06dd7c2227e50741 | r19 | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
 | 1.1 | a87528abd7f8b8f0915fef377153242a00b1cdbe | r12 | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
@@ -22,9 +22,9 @@ Release 1.3 adds the saturation report (a flag for each zone that lost a coarse 
 
 The candidate r28 (`runs/r28_candidate.rst`) was built by `make readback` of commit f788384's scripts on release 1.3's database, which `make sat` rebuilt with sign-off's slack of r26. Its first whole sign-off run passed every check but the fault check, whose clean copy lacked the copy's stimulus files over 1 MB; commit 1ce5476 names them under the fault's `needs`, and the whole run with that configuration ended in SIGNOFF PASS. Four cells were added and none removed, moved or resized, 161 nets were rerouted, and the antenna round added nine diodes. Setup is +0.005 ns (slow) and hold +0.060 ns (fast), as in release 1.3. The own checks passed on r28's export. The committed views are r28's: the LEF is unchanged, and the Liberty figures and achieved offsets differ from release 1.3's by about 1 ps.
 
-A `make signoff NUM_CORES=6 SIGNOFF_JOBS=7` from a clean clone of 05d882c, whose configuration still lacks the fault's `needs`, was started at 05:33 UTC beside r28. Its outcome is in the run table when it has one.
+A `make signoff NUM_CORES=6 SIGNOFF_JOBS=7` from a clean clone of 05d882c, whose configuration still lacks the fault's `needs`, was started at 05:33 UTC beside r28 and had not ended when this README was written. Its fault check cannot pass, for the reason above, so it cannot make the release.
 
-CI (`.ci/run`, which calls `make ci`) passed all twelve steps, the copies of releases 1.3 and 1.4 with the sign-off of lock, design and bench of each among them, on a fresh clone of commit f788384 with an empty HOME (6 threads, 11 minutes).
+CI (`.ci/run`, which calls `make ci`) passed all twelve steps, the copies of releases 1.3 and 1.4 with the sign-off of lock, design and bench of each among them, on fresh clones of commits f788384 (6 threads, 11 minutes) and e03d9b0 (6 threads, 16 minutes, beside the clean `make signoff`), each with an empty HOME.
 
 What stays open:
 
