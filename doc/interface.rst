@@ -94,7 +94,7 @@ Timestamps
 
 A lane word is valid when bit 17 is set. Bits 16:13 give the zone and bits 12:0 the time in 250 ps steps from the start of the shot. The coarse bin is time[12:5] (8 ns, 256 bins) and the fine bin is time[4:0] (32 fine bins per coarse bin).
 
-Each lane has a signed offset (register ``LANE_OFFSET``) that is added to the time. A corrected time outside 0 to 8191 is dropped and counted in ``DROP_RANGE``. The zone is never changed.
+Each lane has a signed offset (register ``LANE_OFFSET``) that is added to the time. A timestamp that would be counted in a frame but has a corrected time outside 0 to 8191 is dropped and counted in ``DROP_RANGE``. The zone is never changed.
 
 A timestamp is counted in a frame when it leaves its lane FIFO while the frame is open. Timestamps that leave while no frame is open are dropped and counted in ``DROP_IDLE``. So that a frame's content is exact, the lanes must carry no valid timestamp in the 200 ns before ``seq_frame_start`` and in the 500 ns before ``seq_frame_end``. Outside these guard windows every timestamp that is not dropped for range or a full FIFO is counted in exactly one frame.
 
