@@ -391,3 +391,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 65,997 (sign-off)
      - 1,088,892 (sign-off)
      - ``r28_candidate.rst``
+   * - r29
+     - 1e7d996
+     - release 1.4: ``make signoff`` of a clean checkout rebuilt r28 bit for bit; SIGNOFF PASS for releases 1.4 and 1.3, own checks pass, SIGNOFF PASS with ``--release``
+     - +0.005 (sign-off)
+     - 0 (sign-off)
+     - +0.060 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 65,997 (sign-off)
+     - 1,088,892 (sign-off)
+     - ``r29_release.rst``

@@ -2,33 +2,30 @@
 
 Narwhal-HST is the partial-histogram engine of an automotive scanning lidar receiver. One block serves the 16 zones of one half of a scan column: four converter lanes deliver 13-bit timestamps (250 ps bins over a 2.048 us shot), every timestamp updates its zone's 256-bin coarse histogram and, inside one of the zone's two fine windows, a 64-bin fine histogram. At frame end the block streams each zone's best coarse bins and its fine windows to the peak-extraction DSP and clears both histograms. It is one flat block on IHP SG13G2 at 120 MHz, with eight two-port SRAMs and three clocks.
 
-![routed layout of the release 1.4 candidate (run r28, release 1.2's layout with the cells of the two ECOs in black), cells coloured by unit](runs/r28_candidate.png)
+![routed layout of release 1.4 (runs r28 and r29, release 1.2's layout with the cells of the two ECOs in black), cells coloured by unit](runs/r28_candidate.png)
 
 ## State
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.4 candidate | 1ce5476aae75d48380bab3e4d55ef6d32b640756 (layout and views of 05d882c3c2b0e2485e83e502bf577ac88b862661) | r28 | SIGNOFF PASS of the candidate's build; not yet made by `make signoff` from a clean checkout |
+| 1.4 | 1e7d996c884f897955f03e6edbd348c7b42580c9 | r29 (the layout of the candidate r28) | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
 | 1.3 | 9143a3344ed07f932e4b5d474b43435f41750d91 | r26 (the layout of the candidate r25) | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
 | 1.2 | a7e53c09e23d5e6addcf2f2f06dd7c2227e50741 | r19 | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
 | 1.1 | a87528abd7f8b8f0915fef377153242a00b1cdbe | r12 | SIGNOFF PASS, and SIGNOFF PASS with `--release` |
 | 1.0 | 4c8ab577ea36b2d6db3a39b59af00e4f334c1b14 | r06 after ECO round 1 | not signed off |
 
-A release is built by `make signoff` from a clean checkout of its commit. Release 1.3 is the signed-off release. Release 1.4 is a candidate: its layout passes sign-off (run r28), but the one `make signoff` from a clean checkout that makes it a release has not passed yet.
+A release is built by `make signoff` from a clean checkout of its commit. Release 1.4 is the signed-off release: `make signoff` of a clean checkout of commit 1e7d996c884f897955f03e6edbd348c7b42580c9 gave SIGNOFF PASS for releases 1.4 and 1.3 and passed the own checks, and `signoff run signoff/narwhal_hst_readback.toml --release` on its output gave SIGNOFF PASS (run r29, `runs/r29_release.rst`).
 
 Release 1.4 changes what becomes of a read-back pending at a cfg reset. A read-back written before a cfg reset could be answered with its old bin's count in place of one written after the reset (interface specification, section Resets). The core now drops a waiting read-back and makes an issued one stale in every cycle in which it reads the cfg domain in reset. It is a functional ECO on release 1.3's final database: release 1.2's RTL and release 1.3's patch stay, `eco/readback_reset.patch` changes release 1.3's patched copy (RTL, and a sweep in the generator's `reset_cfg` run that fails on release 1.3's RTL), and `flow/eco_readback.tcl` puts three gates on the data pins of the read-back registers and a buffer beside `cfg_run`, with every start cell in place. `signoff/narwhal_hst_readback.toml` judges it with a `[frozen]` table against release 1.3's database, release 1.2's goals, a goal of at most 20 added cells, and the fault `readback_unchanged`, which takes the patch back out of the copy's RTL and must make the bench fail. `ID[7:0]` stays 0x02, so software cannot tell release 1.4 from release 1.3 by a register.
 
+Release 1.4 is the layout of its candidate r28 (`runs/r28_candidate.rst`), which r29 rebuilt bit for bit. Four cells were added and none removed, moved or resized, 161 nets were rerouted, and the antenna round added nine diodes. Setup is +0.005 ns (slow) and hold +0.060 ns (fast), as in release 1.3. The committed views are release 1.4's: the LEF is release 1.3's, and the Liberty figures and achieved offsets differ from release 1.3's by about 1 ps.
+
 Release 1.3 adds the saturation report (a flag for each zone that lost a coarse count, the register `SATURATED` at 0x0AC, `IRQ_STATUS` bit 5 and `ID[7:0]` = 0x02) as a functional ECO on release 1.2's routed layout. Release 1.2's RTL, model, bench and flow stay as they were, so `make` still rebuilds release 1.2's database, and `eco/saturation.patch` changes a copy of them. `flow/eco_saturation.tcl` grafts the 38 new registers onto the final database with every start cell in place: their next state is `eco/saturation_next.sv`, mapped flat on nets that the database already has, and the terms of `eco/saturation_terms.sv` take over the read data and interrupt registers. To meet release 1.2's cell and area goals, which release 1.3 keeps, the stage also gives 972 start cells with wide slack a smaller drive in place, which the frozen placement allows (`runs/r23_resize.rst`, `runs/r24_estimates.rst`, `runs/r25_candidate.rst`).
 
-The candidate r28 (`runs/r28_candidate.rst`) was built by `make readback` of commit f788384's scripts on release 1.3's database, which `make sat` rebuilt with sign-off's slack of r26. Its first whole sign-off run passed every check but the fault check, whose clean copy lacked the copy's stimulus files over 1 MB; commit 1ce5476 names them under the fault's `needs`, and the whole run with that configuration ended in SIGNOFF PASS. Four cells were added and none removed, moved or resized, 161 nets were rerouted, and the antenna round added nine diodes. Setup is +0.005 ns (slow) and hold +0.060 ns (fast), as in release 1.3. The own checks passed on r28's export. The committed views are r28's: the LEF is unchanged, and the Liberty figures and achieved offsets differ from release 1.3's by about 1 ps.
-
-A `make signoff NUM_CORES=6 SIGNOFF_JOBS=7` from a clean clone of 05d882c, whose configuration still lacks the fault's `needs`, was started at 05:33 UTC beside r28 and had not ended when this README was written. Its fault check cannot pass, for the reason above, so it cannot make the release.
-
-CI (`.ci/run`, which calls `make ci`) passed all twelve steps, the copies of releases 1.3 and 1.4 with the sign-off of lock, design and bench of each among them, on fresh clones of commits f788384 (6 threads, 11 minutes) and e03d9b0 (6 threads, 16 minutes, beside the clean `make signoff`), each with an empty HOME.
+CI (`.ci/run`, which calls `make ci`) passed all twelve steps, the copies of releases 1.3 and 1.4 with the sign-off of lock, design and bench of each among them, on a fresh clone of commit 1e7d996 with an empty HOME (6 threads, 11 minutes, beside the release build).
 
 What stays open:
 
-- Release 1.4 needs one `make signoff` of a clean checkout of its final commit, and `signoff run signoff/narwhal_hst_readback.toml --release` on that output.
 - Placed cells are 65,997 against release 1.2's goal of 66,000, which releases 1.3 and 1.4 keep.
 - The setup margin is 5 ps, on the zone flags' clear (the frame-open pulse through `shadow_enable` to `zone_saturated[0]`, a flop on a clock leaf about 1 mm from its logic). The layout repeats only at six flow threads.
 - `clk_cfg` may arrive at most 0.060 ns before `clk_core` at the pins at the fast corner (integration notes, section Clocks), set by the hold slack of a mask register into its shadow copy.
@@ -40,9 +37,9 @@ What stays open:
 
 ## Targets and results
 
-Figures of the release 1.4 candidate from sign-off's run in r28 (the build of commit f788384's scripts, judged with commit 1ce5476's configuration), and of release 1.3 from sign-off's run in r26 (a clean checkout of commit 9143a3344ed07f932e4b5d474b43435f41750d91), each with `scripts/clock_check.tcl` on sign-off's slow parasitics of its layout. Power splits are sign-off's own, by SRAMs, sequential cells, clock tree and the rest. Release 1.2's figures are in `runs/r19_release.rst` and release 1.1's in `runs/r12_release.rst`.
+Figures of release 1.4 from sign-off's run in r29 (a clean checkout of commit 1e7d996c884f897955f03e6edbd348c7b42580c9), and of release 1.3 from sign-off's run in r26 (a clean checkout of commit 9143a3344ed07f932e4b5d474b43435f41750d91), each with `scripts/clock_check.tcl` on sign-off's slow parasitics of its layout. Power splits are sign-off's own, by SRAMs, sequential cells, clock tree and the rest. Release 1.2's figures are in `runs/r19_release.rst` and release 1.1's in `runs/r12_release.rst`.
 
-| target | requirement | release 1.4 candidate (r28) | release 1.3 (r26) | met |
+| target | requirement | release 1.4 (r29) | release 1.3 (r26) | met |
 |---|---|---|---|---|
 | clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV | setup WNS +0.005 ns (slow), hold WNS +0.060 ns (fast); recovery, removal and output hold met, both modes at every corner | setup WNS +0.005 ns (slow), hold WNS +0.060 ns (fast); recovery, removal and output hold met, both modes at every corner | yes, both |
 | throughput | 400 M/s with zones spread | 400 M/s (bench) | 400 M/s (bench) | yes, both |
