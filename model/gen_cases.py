@@ -73,7 +73,9 @@ class Builder:
     def write(self, time, addr, data, strb=0xF):
         return self.ev(time, "write", addr=addr, data=data & nw.MASK32, strb=strb)
 
-    def read(self, time, addr, mask=nw.MASK32):
+    def read(self, time, addr, mask=nw.MASK32, settled=False):
+        if settled:
+            return self.ev(time, "read", addr=addr, mask=mask, settled=True)
         return self.ev(time, "read", addr=addr, mask=mask)
 
     def reads(self, time, addrs):
@@ -1545,6 +1547,9 @@ def check_ties(plan, frame):
         for entry in model.journal:
             if entry["kind"] != "close" or entry["frame"] != frame or entry["zone"] not in plan:
                 continue
+            # A core reset numbers frames from 1 again, so only the first list of each zone counts.
+            if entry["zone"] in seen:
+                continue
             zone = entry["zone"]
             bins, ranks, early = plan[zone]
             late = 5 if early == 10 else 10
@@ -1594,8 +1599,49 @@ def run_ties():
     b.end(end)
     t = b.ev(end + READOUT_GAP, "wait_frames")
     t = b.counters(t)
-    b.read(t, nw.STATUS)
+    t = b.read(t, nw.STATUS)
     b.checks.append(check_ties(plan, 1))
+
+    # a start held in a stalled readout, then a core reset
+    start = t + 40
+    b.ready(start - 10, "low")
+    b.start(start)
+    b.marker(start + 20)
+    end = start + 80
+    b.end(end)
+    held = end + 50
+    b.start(held)
+    t = b.reads(held + 10, [nw.STATUS, nw.SEQ_ERRORS, nw.FRAMES_LOST])
+    reset = t + 10
+    b.ev(reset, "core_assert", strict=True)
+    t = b.read(reset + 4, nw.STATUS, settled=True)
+    t = b.read(t + 10, nw.STATUS, settled=True)
+    release = t + 10
+    b.ev(release, "core_release", strict=True, phase=0)
+    t = b.ready(release + 10, "high")
+    t = b.reads(release + 280, [nw.STATUS, nw.FRAMES, nw.FRAMES_LOST, nw.SEQ_ERRORS])
+
+    # a start held from the release, then a second reset during the clear
+    reset = t + 20
+    b.ev(reset, "core_assert", strict=True)
+    release = reset + 30
+    b.ev(release, "core_release", strict=True, start=True, phase=1)
+    reset = release + 60
+    b.ev(reset, "core_assert", strict=True)
+    t = b.read(reset + 4, nw.STATUS, settled=True)
+    release = t + 10
+    b.ev(release, "core_release", strict=True, phase=0)
+    t = b.reads(release + 280, [nw.STATUS, nw.FRAMES_LOST, nw.SEQ_ERRORS])
+
+    # the next frame opens on its own start only
+    start = t + 20
+    b.start(start)
+    b.marker(start + 20)
+    end = start + 80
+    b.end(end)
+    t = b.ev(end + READOUT_GAP, "wait_frames")
+    t = b.counters(t)
+    b.read(t, nw.STATUS)
     return b
 
 

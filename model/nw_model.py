@@ -378,6 +378,7 @@ class Model:
         self.regs = self._reg_reset()
         self.irq_status = 0
         self.in_reset = {"cfg": True, "tdc": True, "core": True}
+        self.core_reset_time = 0
         self.state = "reset"
         self.held = False
         self.frame_number = 0
@@ -659,13 +660,19 @@ class Model:
         value = code | (self.held << 3) | (self.in_reset["core"] << 4) | (self.readback["busy"] << 5)
         return value
 
-    def _read(self, time, addr):
+    def _read(self, time, addr, settled=False):
         """Returns (value, mask, kind)."""
         if self.in_reset["cfg"]:
             self._fail("read during a cfg reset")
         if addr == ID:
             return (MAGIC << 16) | (self.ncand << 8) | VERSION, MASK32, "reg"
         if addr == STATUS:
+            # Bits 3:0 read clearing and no held start from the first clk_core edge of a core reset. Only
+            # reads marked settled check them, so that the cases of the locked bench keep bit 4 alone.
+            if self.in_reset["core"] and settled:
+                if time < self.core_reset_time + 2:
+                    self._fail("settled STATUS read too close to the core reset")
+                return self._status(), 0x1F, "reg"
             if self.in_reset["core"]:
                 return self._status(), 0x10, "reg"
             self._need_certain(time, "STATUS read")
@@ -770,6 +777,7 @@ class Model:
             self.records.append(self.readout["record"])
             self.record_frames.append(self.readout)
         self.in_reset["core"] = True
+        self.core_reset_time = time
         self.state = "reset"
         self.readout = None
         self.clear_window = None
@@ -822,7 +830,7 @@ class Model:
         elif kind == "write":
             self._write(time, args["addr"], args["data"], args.get("strb", 0xF))
         elif kind == "read":
-            value, mask, what = self._read(time, args["addr"])
+            value, mask, what = self._read(time, args["addr"], args.get("settled", False))
             mask &= args.get("mask", MASK32)
             result.update(value=value & mask, mask=mask, what=what)
         elif kind == "readback":

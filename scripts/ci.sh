@@ -35,11 +35,11 @@ mkdir -p build/ci
 
 step model python3 model/nw_model.py
 step cases python3 model/gen_cases.py --check
-step function signoff_step build/ci/function.log signoff/narwhal_hst.toml --only lock,design,bench,coverage,mutants -j "${NUM_CORES:-8}" --out build/signoff/ci_function
+step function signoff_step build/ci/function.log signoff/narwhal_hst.toml --only lock,design,bench,coverage,mutants,faults -j "${NUM_CORES:-8}" --out build/signoff/ci_function
 step eco-copy make eco-copy
-step eco-function signoff_step build/ci/eco_function.log signoff/narwhal_hst_sat.toml --only lock,design,bench -j "${NUM_CORES:-8}" --out build/signoff/ci_eco_function
+step eco-function signoff_step build/ci/eco_function.log signoff/narwhal_hst_sat.toml --only lock,design,bench,faults -j "${NUM_CORES:-8}" --out build/signoff/ci_eco_function
 step readback-copy make readback-copy
-step readback-function signoff_step build/ci/readback_function.log signoff/narwhal_hst_readback.toml --only lock,design,bench -j "${NUM_CORES:-8}" --out build/signoff/ci_readback_function
+step readback-function signoff_step build/ci/readback_function.log signoff/narwhal_hst_readback.toml --only lock,design,bench,faults -j "${NUM_CORES:-8}" --out build/signoff/ci_readback_function
 step place make place-gp
 step early signoff_step build/ci/early.log signoff/narwhal_hst.toml --early "$(make -s placed-odb)" --out build/signoff/ci_early
 step floorplan make check-floorplan

@@ -12,3 +12,8 @@ variant = "eco"
 synth = "build/flow/results/ihp-sg13g2/narwhal_hst/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/narwhal_hst/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/narwhal_hst/$variant/6_final.gds"
+
+# A start held when the core is reset must leave STATUS bit 3 during the reset.
+[[fault]]
+patch = "tests/faults/status_held_no_reset.patch"
+fails = "bench"

@@ -37,6 +37,13 @@ fails = "bench"
 # The build folder is over 3 GB, so the copies take the larger stimulus files only when named here.
 needs = ["build/eco/copy_readback/tests/cases/*/stim.hex"]
 
+# A start held when the core is reset must leave STATUS bit 3 during the reset.
+[[fault]]
+patch = "tests/faults/status_held_no_reset.patch"
+build = "make readback-copy"
+fails = "bench"
+needs = ["build/eco/copy_readback/tests/cases/*/stim.hex"]
+
 # The committed abstract and timing views are the ones that make views rebuilds from the judged layout.
 [[rebuilt]]
 committed = "views/narwhal_hst.lef"

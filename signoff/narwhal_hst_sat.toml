@@ -31,6 +31,14 @@ except = [
 ]
 reason = "the 38 flops that the saturation report adds, each a new sink of an existing clock leaf; the patch removes no cell"
 
+# A start held when the core is reset must leave STATUS bit 3 during the reset. The build folder is over
+# 3 GB, so the copy takes the larger stimulus files only when named here.
+[[fault]]
+patch = "tests/faults/status_held_no_reset.patch"
+build = "make eco-copy"
+fails = "bench"
+needs = ["build/eco/copy/tests/cases/*/stim.hex"]
+
 # RELEASE 1.3 TARGET
 # An ECO of about 1% of the design
 [[goal]]
