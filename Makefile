@@ -396,6 +396,8 @@ own-checks:
 		openroad -exit -no_init -no_splash -threads 4 scripts/clock_check.tcl
 	$(MAKE) views-check
 	$(MAKE) views-sdc-check
+	$(MAKE) check-antennas-strict-bad
+	$(MAKE) check-antennas-strict
 
 # Every shape of the GDS lies inside the frozen outline; the check must fail on its bad input.
 DIE_SIZE = 2328.48 1663.20
@@ -406,3 +408,39 @@ check-gds-extent:
 	$(PYTHON_EXE) tests/cases/gds_shape_outside.py
 	! $(PYTHON_EXE) scripts/check_gds_extent.py tests/cases/gds_shape_outside.gds 10 10 >$(VIEWS)/work/gds_outside.log
 	grep -q "^FAIL  extent  layer 31/0" $(VIEWS)/work/gds_outside.log
+
+# STRICT ANTENNA CHECK
+# check_antennas sees no metal or gate inside the SRAMs, and the kit's antenna deck takes a driver
+# that only a higher metal joins as protection of the whole net. A run-time copy of the deck counts a
+# driver or diode only from the metal that joins it, on both layouts that sign-off judges, and must
+# flag the unprotected gate of its bad input and pass the protected one.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_WORK = build/antenna
+ANTENNA_LAYOUTS = sat readback
+.PHONY: check-antennas-strict check-antennas-strict-bad
+$(ANTENNA_WORK)/strict.drc: FORCE
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc >$@.new
+	test "$$(grep -c '"d" => diode' $@.new)" = 1
+	grep -q "put('has_diode', 0)" $@.new
+	grep -q "area(d) > 0.16 ? 0 : area(" $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+check-antennas-strict:
+	$(MAKE) -j 2 $(foreach layout,$(ANTENNA_LAYOUTS),antenna-strict-$(layout))
+
+antenna-strict-%: $(ANTENNA_WORK)/strict.drc
+	klayout -b -r $< -rd input=$(RESULTS_ROOT)/$*/6_final.gds -rd topcell=narwhal_hst -rd threads=2 \
+		-rd report=$(CURDIR)/$(ANTENNA_WORK)/$*.lyrdb >$(ANTENNA_WORK)/$*.log 2>&1
+	python3 scripts/check_antennas_strict.py $(ANTENNA_WORK)/$*.lyrdb $(ANTENNA_WORK)/$*.log $* | tee $(ANTENNA_WORK)/$*.txt
+	grep -q "^STRICT ANTENNA CHECK PASSED" $(ANTENNA_WORK)/$*.txt
+
+check-antennas-strict-bad: $(ANTENNA_WORK)/strict.drc
+	$(PYTHON_EXE) tests/cases/antenna_driver_above.py
+	klayout -b -r $< -rd input=tests/cases/antenna_driver_above.gds -rd topcell=antenna_driver_above -rd threads=1 \
+		-rd report=$(CURDIR)/$(ANTENNA_WORK)/bad.lyrdb >$(ANTENNA_WORK)/bad.log 2>&1
+	! python3 scripts/check_antennas_strict.py $(ANTENNA_WORK)/bad.lyrdb $(ANTENNA_WORK)/bad.log driver_above \
+		>$(ANTENNA_WORK)/bad.txt
+	grep -q "^FAIL  driver_above Ant.b_Metal3 " $(ANTENNA_WORK)/bad.txt
+	test "$$(grep -c '^FAIL ' $(ANTENNA_WORK)/bad.txt)" = 1

@@ -45,6 +45,7 @@ step early signoff_step build/ci/early.log signoff/narwhal_hst.toml --early "$(m
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
 step xcheck scripts/xcheck.sh --self-test
+step antenna-bad make check-antennas-strict-bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
