@@ -160,7 +160,8 @@ $(ECO_DIR)/graft.tcl: $(ECO_DIR)/sat_flat.json $(ECO_DIR)/base_flat.json $(ECO_D
 		--terms $(ECO_DIR)/next.json --terms-map $(ECO_DIR)/next_map.csv --terms-name eco_sat_next \
 		--tcl $@ --report $(ECO_DIR)/graft.txt
 
-SAT_INPUTS = flow/eco_saturation.tcl flow/eco_scan.tcl flow/eco_antennas.tcl flow/parasitics.tcl scripts/spef_drop_nets.py \
+SAT_INPUTS = flow/eco_saturation.tcl flow/eco_scan.tcl flow/eco_antennas.tcl flow/eco_sram_diodes.tcl flow/parasitics.tcl \
+	scripts/spef_drop_nets.py \
 	flow/fastroute.tcl constraints/func.sdc constraints/crossings.sdc
 $(SAT_RESULTS)/sat_inputs.sha256: FORCE
 	mkdir -p $(@D)
@@ -180,6 +181,7 @@ $(SAT_RESULTS)/6_final.gds $(SAT_RESULTS)/5_route.odb $(SAT_RESULTS)/6_final.odb
 	$(ORFS_VARIANT)sat run RUN_SCRIPT=$(CURDIR)/flow/eco_saturation.tcl RUN_LOG_NAME_STEM=5_eco \
 		ECO_SPEF="$(call ECO_SPEF,sat)" ECO_GRAFT_TCL=$(abspath $(ECO_DIR)/graft.tcl)
 	$(ORFS_VARIANT)sat run RUN_SCRIPT=$(CURDIR)/flow/eco_antennas.tcl RUN_LOG_NAME_STEM=5_eco_antennas
+	$(ORFS_VARIANT)sat run RUN_SCRIPT=$(CURDIR)/flow/eco_sram_diodes.tcl RUN_LOG_NAME_STEM=5_eco_sram_diodes
 	$(ORFS_VARIANT)sat do-finish do-gds
 
 # RELEASE 1.4: READ-BACK ACROSS A CFG RESET

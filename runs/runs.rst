@@ -402,3 +402,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 65,997 (sign-off)
      - 1,088,892 (sign-off)
      - ``r29_release.rst``
+   * - r30
+     - 03b8c53 and the diode stage
+     - the SRAM input diodes tried on a copy of the base layout; strict antenna check of the base, release 1.2 and trial GDS; releases 1.3 and 1.4 with the diodes not judged
+     - not judged
+     - 
+     - not judged
+     - 
+     - 0 (router)
+     - 
+     - 
+     - ``r30_sram_diodes.rst``

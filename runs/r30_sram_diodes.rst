@@ -1,0 +1,77 @@
+r30: antenna diodes on two SRAM inputs, and a strict antenna check of the GDS
+=============================================================================
+
+The GDS of releases 1.3 and 1.4 breaks the antenna rule on two SRAM address inputs once the metal and gates inside the SRAMs are counted: bank 2's ``B_ADDR[0]`` (net ``u_bank2/u_coarse/u_sram/net20794``) at 234 on Metal3 and bank 1's ``B_ADDR[1]`` (net ``u_bank1/u_coarse/u_sram/net22750``) at 229, against a limit of 200. Sign-off's antenna check is ``check_antennas``, which takes each SRAM input's gate area from the LEF (0.20 um2) but not the SRAM's own wire to that gate. On the base layout it reads the two nets at 171.8 and 187.7 on Metal3. The kit's antenna deck passes them too, since it takes the address buffer, which joins the net only on Metal4, as protection of the whole net.
+
+Check
+-----
+
+``make check-antennas-strict`` writes a run-time copy of the kit's antenna deck that counts a driver or diode only from the metal that joins it and drops the deck's net-wide diode flag, runs it on the GDS of releases 1.3 and 1.4 (flat, SRAM layouts merged) and fails on any gate whose cumulative ratio is over 220 on a metal layer or over the limit on a via. Ratios from 200 to 220 are listed as standing. ``scripts/antenna_pin_list.tcl`` and ``scripts/antenna_pins.py`` name the SRAM input that each listed gate belongs to, by tracing the GDS inside the macro (14 minutes for four macros). The check's bad input, ``tests/cases/antenna_driver_above.gds``, holds two gates on 300 um of Metal3. The first reaches a diffusion only through Metal4 and the check fails it at 802.7 on Metal3, while the kit's deck passes it. The second has a diffusion joined on Metal1 and passes. ``make check-antennas-strict-bad`` runs this in CI and in ``make own-checks``.
+
+The strict deck took 20 to 25 minutes a layout at two threads on this machine.
+
+Layouts before the change
+-------------------------
+
+On the base layout (release 1.2 before its ECO round, rebuilt from commit 1b8b527 at six threads, GDS written for this run), the check lists 17 SRAM inputs. Eleven are over 220. Bank 1's ``B_ADDR[1]`` and bank 2's ``B_ADDR[0]`` are among them, at 228.2 and 232.6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM input
+     - ratio (layer)
+   * - bank 2 ``B_ADDR[6]``, ``A_ADDR[8]``, ``B_ADDR[7]``, ``B_ADDR[0]``, ``B_ADDR[1]``
+     - 263.1, 267.4, 233.3, 232.6, 226.3 (Metal3)
+   * - bank 3 ``A_ADDR[8]``, ``B_ADDR[5]``, ``A_ADDR[0]``, ``B_ADDR[4]``, ``B_ADDR[0]``
+     - 263.5, 249.6, 243.9, 242.5, 229.9 (Metal3)
+   * - bank 1 ``B_ADDR[1]``
+     - 228.2 (Metal3)
+   * - standing: bank 1 ``A_ADDR[5]``, bank 3 ``B_ADDR[7]`` and ``B_ADDR[6]``, bank 0 fine ``B_DIN[16]`` to ``B_DIN[18]``
+     - 206.3, 203.1 (Metal4), 201.0, 203.3, 201.6, 200.9
+
+Release 1.2's ECO round (variant ``eco``, rebuilt here from the same commit) reroutes the nets that its repair touches. On its GDS the check lists twelve gates, and only the four of bank 2's ``B_ADDR[0]`` (233.5 on Metal3) and bank 1's ``B_ADDR[1]`` (228.2) are over 220. These are the two inputs found over the limit in releases 1.3 and 1.4, which start from this layout. The standing ones are a gate in bank 2's coarse SRAM at (1726.69, 1491.18) at 209.1, bank 0's fine ``B_DIN[17]`` and ``B_DIN[18]`` at 201.6 and 200.9, and a gate outside the SRAMs at (1328.50, 826.49) at 200.6 on Metal4. The other nine inputs over 220 on the base layout passed below 200 once the ECO round had rerouted them, by the router's choice and not by a rule.
+
+Fix
+---
+
+``flow/eco_sram_diodes.tcl`` runs in the ECO stage of release 1.3 after its antenna rounds, so that release 1.4 starts from a database that has the diodes. For each listed SRAM input it places an ``sg13g2_antennanp`` on the nearest row outside the pin edge, 3.25 um from the pin and over it, joins it to the input's net, and cuts a one-row hole for it in the 20 um placement keep-out along the pin edge, since ``check_placement`` takes no cell inside a placement blockage as placed in a row. The net is then routed again and the stage checks antennas, placement and routing. The list names the two inputs above. A diode beside each of the 2,480 connected SRAM input pins (452 of them on nets of their own), the usual protection of a hardened block, would break release 1.2's goal of 66,000 placed cells, which release 1.4 meets with three to spare. So each input that the strict check flags gets its own diode, and the check guards the rest.
+
+Trial on the base layout
+------------------------
+
+The stage ran on a copy of the base layout as a scratch variant (four threads, 14:59 to 15:38 UTC, then fill, final report and GDS):
+
+::
+
+   SRAM diodes: eco_diode_u_bank1_B_ADDR_1 on u_bank1/u_coarse/u_sram/u_macro/B_ADDR[1] (net u_bank1/u_coarse/u_sram/net22750) at (585.12, 226.80) um
+   SRAM diodes: eco_diode_u_bank2_B_ADDR_0 on u_bank2/u_coarse/u_sram/u_macro/B_ADDR[0] (net u_bank2/u_coarse/u_sram/net20794) at (1707.84, 1432.62) um
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+``check_placement`` passed with the two holes. The router's first pass left 1,725 violations, because the stage routes globally again before it routes the two nets, and the later passes cleared them. The strict check of that GDS lists the same gates as the base layout with the same ratios, less the four gates of the two repaired inputs.
+
+.. image:: r30_diode_bank1.png
+   :alt: bank 1's coarse SRAM (below) with the diode on B_ADDR[1] in the first row above its pin edge, joined on Metal2
+
+.. image:: r30_diode_bank2.png
+   :alt: bank 2's coarse SRAM (above) with the diode on B_ADDR[0] in the first row below its pin edge
+
+The pictures are drawn by ``scripts/layout_zoom.py`` from the trial's GDS.
+
+Releases 1.3 and 1.4
+--------------------
+
+``make readback NUM_CORES=6`` rebuilds release 1.3's ECO stage with the diode step and then release 1.4's on it. It was started at 15:05 UTC from this commit's scripts, after the base layout and with release 1.2's ECO round still to run, and had not finished when this record was written.
+
+Bench
+-----
+
+The fault that drops the core reset of ``status_held`` passed every run. The ``ties`` run now ends with a start held in a stalled readout, a core reset with ``STATUS`` read twice in the reset, a start held from a release and dropped by a second reset, and a frame that opens on its own start. With the fault planted, sign-off's fault check of each release fails ``ties`` at the first read in the reset (``register 0x004 read 00000018, expected 00000010 under mask 0000001f``), and the bench passes without it (release 1.2: 17 of 17 items, releases 1.3 and 1.4: 17 of 17). CI passed all 13 steps on commit 03b8c53 in 22 minutes beside this run's flow, the mutation check with the survivors 11, 17, 90 and 96 as before.
+
+Not done
+--------
+
+- The layouts of releases 1.3 and 1.4 with the diodes were not judged: neither sign-off, the strict check nor the own checks ran on them. With the two diodes, placed cells will be 65,986 and 65,999 if the later antenna rounds add no diode beyond release 1.4's nine, against the goal of 66,000.
+- No release holds the change. Release 1.5 needs ``make signoff`` of a clean checkout, whose own checks now include the strict check, and then ``signoff run --release``.
+- The diodes change the SRAM address nets of the routed layout, so the slack of the diode stage's own report and of sign-off are still to be read. The address paths had about 5 ns of setup slack in release 1.4.
+- The strict check runs on the layouts that sign-off judges. It does not run on release 1.2's layout, where the same two inputs are over the limit.

@@ -16,23 +16,28 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 A release is built by `make signoff` from a clean checkout of its commit. Release 1.4 is the signed-off release: `make signoff` of a clean checkout of commit 1e7d996c884f897955f03e6edbd348c7b42580c9 gave SIGNOFF PASS for releases 1.4 and 1.3 and passed the own checks, and `signoff run signoff/narwhal_hst_readback.toml --release` on its output gave SIGNOFF PASS (run r29, `runs/r29_release.rst`).
 
+Main has changed since release 1.4, and no release holds the changes yet. The GDS of releases 1.3 and 1.4 breaks the antenna rule on two SRAM address inputs once the metal and gates inside the SRAMs are counted: bank 2's `B_ADDR[0]` at 234 and bank 1's `B_ADDR[1]` at 229 on Metal3, against 200. Sign-off's `check_antennas` does not count the SRAM's own wire and the kit's antenna deck credits a driver that only Metal4 joins, so both pass them. `flow/eco_sram_diodes.tcl` now puts a diode beside each of the two inputs at the end of release 1.3's ECO stage, and release 1.4's layout inherits them. `make own-checks` runs the strict check of `make check-antennas-strict` on both layouts, and its bad input runs in CI. The bench's `ties` run now also catches a `status_held` that keeps a held start through a core reset, a fault that every run passed, and the sign-off configuration of each release plants that fault. The layouts of releases 1.3 and 1.4 with the diodes were still being built when this was written and have not been judged. The diode stage was tried on a copy of the base layout, where it removed exactly the two inputs from the strict check's list and changed no other ratio (run r30, `runs/r30_sram_diodes.rst`).
+
 Release 1.4 changes what becomes of a read-back pending at a cfg reset. A read-back written before a cfg reset could be answered with its old bin's count in place of one written after the reset (interface specification, section Resets). The core now drops a waiting read-back and makes an issued one stale in every cycle in which it reads the cfg domain in reset. It is a functional ECO on release 1.3's final database: release 1.2's RTL and release 1.3's patch stay, `eco/readback_reset.patch` changes release 1.3's patched copy (RTL, and a sweep in the generator's `reset_cfg` run that fails on release 1.3's RTL), and `flow/eco_readback.tcl` puts three gates on the data pins of the read-back registers and a buffer beside `cfg_run`, with every start cell in place. `signoff/narwhal_hst_readback.toml` judges it with a `[frozen]` table against release 1.3's database, release 1.2's goals, a goal of at most 20 added cells, and the fault `readback_unchanged`, which takes the patch back out of the copy's RTL and must make the bench fail. `ID[7:0]` stays 0x02, so software cannot tell release 1.4 from release 1.3 by a register.
 
 Release 1.4 is the layout of its candidate r28 (`runs/r28_candidate.rst`), which r29 rebuilt bit for bit. Four cells were added and none removed, moved or resized, 161 nets were rerouted, and the antenna round added nine diodes. Setup is +0.005 ns (slow) and hold +0.060 ns (fast), as in release 1.3. The committed views are release 1.4's: the LEF is release 1.3's, and the Liberty figures and achieved offsets differ from release 1.3's by about 1 ps.
 
 Release 1.3 adds the saturation report (a flag for each zone that lost a coarse count, the register `SATURATED` at 0x0AC, `IRQ_STATUS` bit 5 and `ID[7:0]` = 0x02) as a functional ECO on release 1.2's routed layout. Release 1.2's RTL, model, bench and flow stay as they were, so `make` still rebuilds release 1.2's database, and `eco/saturation.patch` changes a copy of them. `flow/eco_saturation.tcl` grafts the 38 new registers onto the final database with every start cell in place: their next state is `eco/saturation_next.sv`, mapped flat on nets that the database already has, and the terms of `eco/saturation_terms.sv` take over the read data and interrupt registers. To meet release 1.2's cell and area goals, which release 1.3 keeps, the stage also gives 972 start cells with wide slack a smaller drive in place, which the frozen placement allows (`runs/r23_resize.rst`, `runs/r24_estimates.rst`, `runs/r25_candidate.rst`).
 
-CI (`.ci/run`, which calls `make ci`) passed all twelve steps, the copies of releases 1.3 and 1.4 with the sign-off of lock, design and bench of each among them, on a fresh clone of commit 1e7d996 with an empty HOME (6 threads, 11 minutes, beside the release build).
+CI (`.ci/run`, which calls `make ci`) passed all thirteen steps, among them the fault check of each release and the strict antenna check on its bad input, on a fresh clone of commit 03b8c53 with an empty HOME (6 threads, 22 minutes, beside run r30's flow).
 
 What stays open:
 
-- Placed cells are 65,997 against release 1.2's goal of 66,000, which releases 1.3 and 1.4 keep.
+- Placed cells are 65,997 in release 1.4 against release 1.2's goal of 66,000, which releases 1.3 and 1.4 keep.
 - The setup margin is 5 ps, on the zone flags' clear (the frame-open pulse through `shadow_enable` to `zone_saturated[0]`, a flop on a clock leaf about 1 mm from its logic). The layout repeats only at six flow threads.
 - `clk_cfg` may arrive at most 0.060 ns before `clk_core` at the pins at the fast corner (integration notes, section Clocks), set by the hold slack of a mask register into its shadow copy.
 - The test of release 1.4 reaches the stale mark of a read-back issued to its bank, not the drop of one still waiting in the core during a clear or a stream (verification notes, section on release 1.4).
 - The mutation check's four survivors are release 1.2's, which change no output that the interface specification fixes (`doc/verification.rst`, section on mutants).
 - By the sets of zones that the copy's runs flag, 14 of the 120 two-zone swaps of the saturation flags change no read of `SATURATED` (computed from the generator's checks, not simulated).
 - A read of `SATURATED` or a write-one-to-clear of bit 5 on the exact edge of the copy rests on the design review alone, since the bench has no event timed to a design edge.
+- The GDS of release 1.4, the signed-off release, has two SRAM inputs over the antenna limit (233.5 and 228.2 on Metal3 in the strict check of release 1.2's rebuilt layout, which releases 1.3 and 1.4 start from, against 200). Main's flow repairs them, but no layout built with the repair has been judged and no release holds it.
+- Only the strict check guards the other SRAM inputs. On the base layout nine more are over 220, and release 1.2's ECO round happens to take them below 200. A diode beside every SRAM input would break the goal of 66,000 placed cells.
+- With the two diodes, placed cells will be 65,999 against release 1.2's goal of 66,000, if the later antenna rounds add no more diodes than before.
 - `signoff/pending` is empty.
 
 ## Targets and results
@@ -78,6 +83,7 @@ Figures of release 1.4 from sign-off's run in r29 (a clean checkout of commit 1e
 | `runs/` | table of runs, their records and `signoff.csv` |
 | `views/` | the committed abstract and timing views and the achieved skew schedule, generated by `make views` |
 | `tests/cases/` | generated test inputs and the bad inputs of the own checks |
+| `tests/faults/` | faults that the sign-off configurations plant, each of which must fail the bench |
 
 ## Tools
 
@@ -87,14 +93,14 @@ The project needs the `signoff` command of this machine (the project's sign-off)
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, sign-off of lock, design, bench, coverage and mutants, the patched copies of releases 1.3 and 1.4 and the sign-off of lock, design and bench of each, the flow through global placement, the early sign-off on the placed database, the floorplan check and its bad inputs, and the four-state check |
+| `make ci` | the test command: model self-test, case check, sign-off of lock, design, bench, coverage, mutants and faults, the patched copies of releases 1.3 and 1.4 and the sign-off of lock, design, bench and faults of each, the flow through global placement, the early sign-off on the placed database, the floorplan check and its bad inputs, the four-state check, and the strict antenna check on its bad input |
 | `make place` | synthesis, floorplan and placement under `build/flow` |
 | `make base` | the whole flow to GDS (variant `base`) |
 | `make eco` | the ECO stage: sign-off's parasitics of the base, the scheduled clock groups set on them, repair and reroute with `flow/eco.tcl`, antenna rounds with `flow/eco_antennas.tcl`, fill and GDS (variant `eco`) |
 | `make eco2` | a second ECO round on the layout of the first (variant `eco2`); not needed on r10 and not run |
 | `make eco-copy` | release 1.3's patched copy of the RTL, model and bench in `build/eco/copy`, with its cases generated again |
 | `make eco-synth` | synthesis of the patched copy (variant `sat`) |
-| `make sat` | release 1.3's ECO stage on release 1.2's final database: the new registers, their next state and the terms of `eco/` grafted by `flow/eco_saturation.tcl` (new flops on clock leaves with room, stitched into the chains by `flow/eco_scan.tcl`), repair on sign-off's parasitics with estimates for the nets that the graft touches, start cells downsized in place, incremental routing, antenna rounds, fill and GDS (variant `sat`) |
+| `make sat` | release 1.3's ECO stage on release 1.2's final database: the new registers, their next state and the terms of `eco/` grafted by `flow/eco_saturation.tcl` (new flops on clock leaves with room, stitched into the chains by `flow/eco_scan.tcl`), repair on sign-off's parasitics with estimates for the nets that the graft touches, start cells downsized in place, incremental routing, antenna rounds, a diode beside each SRAM input that `flow/eco_sram_diodes.tcl` lists, fill and GDS (variant `sat`) |
 | `make readback-copy` | release 1.4's copy: release 1.3's patch and then `eco/readback_reset.patch`, in `build/eco/copy_readback`, with its cases generated again |
 | `make readback-synth` | synthesis of release 1.4's copy (variant `readback`), which sign-off's equivalence check compares the final netlist with |
 | `make readback` | release 1.4's ECO stage on release 1.3's final database: `flow/eco_readback.tcl` puts three gates on the data pins of the read-back registers and a buffer for `cfg_run`, legalizes them with every start cell locked, routes the touched nets, runs the antenna rounds, fill and GDS (variant `readback`) |
@@ -104,7 +110,8 @@ The project needs the `signoff` command of this machine (the project's sign-off)
 | `make views-check` | the LEF check and the Liberty check, each on the built view and on its bad input |
 | `make views-sdc-check` | the hand-off SDC check at the slow corner in both modes, and on its two bad inputs |
 | `make signoff` | rebuilds release 1.2, release 1.3's ECO and release 1.4's ECO from a clean checkout, runs `signoff run` on the configurations of releases 1.4 and 1.3 side by side and the own checks on release 1.4's layout, and fails when either sign-off fails (`SIGNOFF_JOBS` sets each sign-off's thread count) |
-| `make own-checks` | the four-state check, the GDS extent check, the scan shift simulation of sign-off's final netlist, the clock check on sign-off's slow parasitics, the view checks and the hand-off SDC check |
+| `make own-checks` | the four-state check, the GDS extent check, the scan shift simulation of sign-off's final netlist, the clock check on sign-off's slow parasitics, the view checks, the hand-off SDC check, and the strict antenna check with its bad input |
+| `make check-antennas-strict` | a run-time copy of the kit's antenna deck that counts a driver or diode only from the metal that joins it, on the GDS of releases 1.3 and 1.4 with the SRAM layouts merged; fails on a ratio over 220 on a metal layer (20 to 25 minutes a layout) |
 
 `build/` holds every result and is never committed. Flow stages rerun when the content of their inputs or of their section of `flow/config.mk` changes (`scripts/stage_stamps.py`), not when only their dates change.
 
