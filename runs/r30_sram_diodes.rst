@@ -1,7 +1,7 @@
 r30: antenna diodes on two SRAM inputs, and a strict antenna check of the GDS
 =============================================================================
 
-The GDS of releases 1.3 and 1.4 breaks the antenna rule on two SRAM address inputs once the metal and gates inside the SRAMs are counted: bank 2's ``B_ADDR[0]`` (net ``u_bank2/u_coarse/u_sram/net20794``) at 234 on Metal3 and bank 1's ``B_ADDR[1]`` (net ``u_bank1/u_coarse/u_sram/net22750``) at 229, against a limit of 200. Sign-off's antenna check is ``check_antennas``, which takes each SRAM input's gate area from the LEF (0.20 um2) but not the SRAM's own wire to that gate. On the base layout it reads the two nets at 171.8 and 187.7 on Metal3. The kit's antenna deck passes them too, since it takes the address buffer, which joins the net only on Metal4, as protection of the whole net.
+The GDS of releases 1.3 and 1.4 breaks the antenna rule on two SRAM address inputs once the metal and gates inside the SRAMs are counted: bank 2's ``B_ADDR[0]`` (net ``u_bank2/u_coarse/u_sram/net20794``) and bank 1's ``B_ADDR[1]`` (net ``u_bank1/u_coarse/u_sram/net22750``), both over the limit of 200 on Metal3. The GDS of releases 1.3 and 1.4 was not rebuilt in this run. On release 1.2's layout, which both start from, the strict check below reads them at 233.5 and 228.2. Sign-off's antenna check is ``check_antennas``, which takes each SRAM input's gate area from the LEF (0.20 um2) but not the SRAM's own wire to that gate. On the base layout it reads the two nets at 171.8 and 187.7 on Metal3. The kit's antenna deck passes them too, since it takes the address buffer, which joins the net only on Metal4, as protection of the whole net.
 
 Check
 -----
@@ -29,7 +29,7 @@ On the base layout (release 1.2 before its ECO round, rebuilt from commit 1b8b52
    * - standing: bank 1 ``A_ADDR[5]``, bank 3 ``B_ADDR[7]`` and ``B_ADDR[6]``, bank 0 fine ``B_DIN[16]`` to ``B_DIN[18]``
      - 206.3, 203.1 (Metal4), 201.0, 203.3, 201.6, 200.9
 
-Release 1.2's ECO round (variant ``eco``, rebuilt here from the same commit) reroutes the nets that its repair touches. On its GDS the check lists twelve gates, and only the four of bank 2's ``B_ADDR[0]`` (233.5 on Metal3) and bank 1's ``B_ADDR[1]`` (228.2) are over 220. These are the two inputs found over the limit in releases 1.3 and 1.4, which start from this layout. The standing ones are a gate in bank 2's coarse SRAM at (1726.69, 1491.18) at 209.1, bank 0's fine ``B_DIN[17]`` and ``B_DIN[18]`` at 201.6 and 200.9, and a gate outside the SRAMs at (1328.50, 826.49) at 200.6 on Metal4. The other nine inputs over 220 on the base layout passed below 200 once the ECO round had rerouted them, by the router's choice and not by a rule.
+Release 1.2's ECO round (variant ``eco``, rebuilt here from the same commit) reroutes the nets that its repair touches. On its GDS the check lists twelve gates, and only the four of bank 2's ``B_ADDR[0]`` (233.5 on Metal3) and bank 1's ``B_ADDR[1]`` (228.2) are over 220. These are the two inputs found over the limit in releases 1.3 and 1.4, which start from this layout. The standing ones are bank 2's ``A_ADDR[4]`` at 209.1, bank 0's fine ``B_DIN[17]`` and ``B_DIN[18]`` at 201.6 and 200.9, and a gate outside the SRAMs at (1328.50, 826.49) at 200.6 on Metal4. The other nine inputs over 220 on the base layout passed below 200 once the ECO round had rerouted them, by the router's choice and not by a rule.
 
 Fix
 ---
