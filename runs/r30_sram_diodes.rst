@@ -48,7 +48,7 @@ The stage ran on a copy of the base layout as a scratch variant (four threads, 1
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
 
-``check_placement`` passed with the two holes. The router's first pass left 1,725 violations, because the stage routes globally again before it routes the two nets, and the later passes cleared them. The strict check of that GDS lists the same gates as the base layout with the same ratios, less the four gates of the two repaired inputs.
+``check_placement`` passed with the two holes. The router's first pass left 1,729 violations, because the stage routes globally again before it routes the two nets, and the later passes cleared them. The strict check of that GDS lists the same gates as the base layout with the same ratios, less the four gates of the two repaired inputs.
 
 .. image:: r30_diode_bank1.png
    :alt: bank 1's coarse SRAM (below) with the diode on B_ADDR[1] in the first row above its pin edge, joined on Metal2
@@ -61,7 +61,21 @@ The pictures are drawn by ``scripts/layout_zoom.py`` from the trial's GDS.
 Releases 1.3 and 1.4
 --------------------
 
-``make readback NUM_CORES=6`` rebuilds release 1.3's ECO stage with the diode step and then release 1.4's on it. It was started at 15:05 UTC from this commit's scripts, after the base layout and with release 1.2's ECO round still to run, and had not finished when this record was written.
+``make readback NUM_CORES=6`` rebuilt release 1.3's ECO stage with the diode step from commit 8a325ef's scripts (the flow itself from 15:05 UTC, release 1.2's ECO round included). The stage's graft, repair and antenna rounds repeated release 1.3's run (51 and then 3 antenna diodes, as in r25). The diode step took 24 minutes, 16 of them in detailed routing, from 510 violations after the first pass to none:
+
+::
+
+   SRAM diodes: eco_diode_u_bank1_B_ADDR_1 on u_bank1/u_coarse/u_sram/u_macro/B_ADDR[1] (net u_bank1/u_coarse/u_sram/net22750) at (585.12, 226.80) um
+   SRAM diodes: eco_diode_u_bank2_B_ADDR_0 on u_bank2/u_coarse/u_sram/u_macro/B_ADDR[0] (net u_bank2/u_coarse/u_sram/net20794) at (1707.84, 1432.62) um
+   [INFO ANT-0002] Found 0 net violations.
+
+``make antenna-strict-sat`` on that GDS::
+
+   STRICT ANTENNA CHECK PASSED: sat, 8 gates flagged, none over 220
+
+The eight gates are release 1.2's four standing inputs above, with the same ratios. ``signoff run signoff/narwhal_hst_sat.toml -j 7`` on it (out ``build/signoff/r30_sat``, from 18:33 UTC) passed every check that had ended when this was written, among them bench, equiv, rtl, frozen, placement, antenna, routing, slack (setup +0.005178 ns at the slow corner, on ``zone_saturated[0]`` as before), electrical, lvs, power, ir, gatesim and mutants. DRC, the fault check and the goals had not ended.
+
+Release 1.4's stage then ran on it (18:38 to 19:34 UTC) and its antenna round added nine diodes, as in r28. Its strict check and sign-off had not ended when this was written.
 
 Bench
 -----
@@ -71,7 +85,7 @@ The fault that drops the core reset of ``status_held`` passed every run. The ``t
 Not done
 --------
 
-- The layouts of releases 1.3 and 1.4 with the diodes were not judged: neither sign-off, the strict check nor the own checks ran on them. With the two diodes, placed cells will be 65,986 and 65,999 if the later antenna rounds add no diode beyond release 1.4's nine, against the goal of 66,000.
+- Release 1.4's layout with the diodes was not judged, and release 1.3's only in part (above). The own checks and ``make views`` did not run on either.
 - No release holds the change. Release 1.5 needs ``make signoff`` of a clean checkout, whose own checks now include the strict check, and then ``signoff run --release``.
 - The diodes change the SRAM address nets of the routed layout, so the slack of the diode stage's own report and of sign-off are still to be read. The address paths had about 5 ns of setup slack in release 1.4.
 - The strict check runs on the layouts that sign-off judges. It does not run on release 1.2's layout, where the same two inputs are over the limit.
