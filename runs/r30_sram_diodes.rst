@@ -73,9 +73,42 @@ Releases 1.3 and 1.4
 
    STRICT ANTENNA CHECK PASSED: sat, 8 gates flagged, none over 220
 
-The eight gates are release 1.2's four standing inputs above, with the same ratios. ``signoff run signoff/narwhal_hst_sat.toml -j 7`` on it (out ``build/signoff/r30_sat``, from 18:33 UTC) passed every check that had ended when this was written, among them bench, equiv, rtl, frozen, placement, antenna, routing, slack (setup +0.005178 ns at the slow corner, on ``zone_saturated[0]`` as before), electrical, lvs, power, ir, gatesim and mutants. DRC, the fault check and the goals had not ended.
+The eight gates are release 1.2's four standing inputs above, with the same ratios. ``signoff run signoff/narwhal_hst_sat.toml -j 7 -v`` on it (out ``build/signoff/r30_sat``, 18:33 to 19:53 UTC, beside release 1.4's stage) gave ``SIGNOFF PASS narwhal_hst-sat: 32 passed; not applicable: rebuilt, levels``, the fault ``status_held_no_reset`` caught in ``ties``.
 
-Release 1.4's stage then ran on it (18:38 to 19:34 UTC) and its antenna round added nine diodes, as in r28. Its strict check and sign-off had not ended when this was written.
+Release 1.4's stage then ran on it (18:38 to 19:34 UTC), and its antenna round added nine diodes, as in r28. ``signoff run signoff/narwhal_hst_readback.toml -j 7 -v`` on it (out ``build/signoff/r30_readback``, from 19:35 UTC) fails setup at the slow corner on one of 17,271 endpoints, in the count loop of bank 2's coarse update, which release 1.4's own layout met::
+
+   fail setup/func/slow_1p08V_125C: -0.004719 ns (at least 0), u_bank2/u_coarse/forward_c7$_DFF_PN0_/Q to u_bank2/u_coarse/c5_data[24]$_DFF_PN0_/D; 1 of 17271 endpoints miss, by 0.004719 ns in all
+
+The path has 7.75 ns of logic, with ``_0859_`` (``sg13g2_nand3_1``, 48.6 fF, 0.787 ns) as its slowest stage. Release 1.4's stage routes globally again and its detailed routing reroutes nets around its gates, so its result follows every change of its start database, here the two diodes and their nets. RB_STRICT The sign-off's other checks had passed as far as they had run (bench, equiv, frozen, placement, antenna, electrical, routing, power among them) when this was written, and its DRC, LVS and fault checks had not ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (r26)
+     - release 1.3 with the diodes
+     - release 1.4 (r29)
+     - release 1.4 with the diodes
+   * - SRAM inputs over 220 (strict check)
+     - not run (two, by release 1.2's rebuilt layout)
+     - none
+     - not run
+     - RB_COUNT
+   * - setup WNS, slow (ns)
+     - +0.004913
+     - +0.005178
+     - +0.004913
+     - -0.004719
+   * - hold WNS, fast (ns)
+     - +0.059797
+     - +0.059738
+     - +0.059797
+     - +0.059846
+   * - placed cells
+     - 65,984
+     - 65,986
+     - 65,997
+     - not yet counted (65,999 if the count is release 1.4's plus two)
 
 Bench
 -----
@@ -85,7 +118,6 @@ The fault that drops the core reset of ``status_held`` passed every run. The ``t
 Not done
 --------
 
-- Release 1.4's layout with the diodes was not judged, and release 1.3's only in part (above). The own checks and ``make views`` did not run on either.
+- Release 1.4's layout with the diodes misses setup by 4.7 ps (above), so ``make signoff`` of this commit would fail. That is the next work, for example a resize on the path in release 1.4's stage, before release 1.5. The own checks and ``make views`` did not run on either layout.
 - No release holds the change. Release 1.5 needs ``make signoff`` of a clean checkout, whose own checks now include the strict check, and then ``signoff run --release``.
-- The diodes change the SRAM address nets of the routed layout, so the slack of the diode stage's own report and of sign-off are still to be read. The address paths had about 5 ns of setup slack in release 1.4.
 - The strict check runs on the layouts that sign-off judges. It does not run on release 1.2's layout, where the same two inputs are over the limit.

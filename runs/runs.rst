@@ -404,12 +404,12 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - ``r29_release.rst``
    * - r30
      - 03b8c53 and the diode stage
-     - the SRAM input diodes tried on a copy of the base layout; strict antenna check of the base, release 1.2 and trial GDS; releases 1.3 and 1.4 with the diodes not judged
-     - not judged
-     - 
-     - not judged
-     - 
-     - 0 (router)
-     - 
+     - the SRAM input diodes in release 1.3's stage: release 1.3 rebuilt with them passes the strict antenna check and gives SIGNOFF PASS; release 1.4 rebuilt on it misses setup by 4.7 ps on one endpoint
+     - +0.005 (release 1.3), -0.005 (release 1.4, sign-off)
+     - -0.005 (release 1.4)
+     - +0.060 (sign-off)
+     - 0
+     - 0 (sign-off, release 1.3)
+     - 65,986 (release 1.3, sign-off)
      - 
      - ``r30_sram_diodes.rst``

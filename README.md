@@ -16,7 +16,7 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 A release is built by `make signoff` from a clean checkout of its commit. Release 1.4 is the signed-off release: `make signoff` of a clean checkout of commit 1e7d996c884f897955f03e6edbd348c7b42580c9 gave SIGNOFF PASS for releases 1.4 and 1.3 and passed the own checks, and `signoff run signoff/narwhal_hst_readback.toml --release` on its output gave SIGNOFF PASS (run r29, `runs/r29_release.rst`).
 
-Main has changed since release 1.4, and no release holds the changes yet. The GDS of releases 1.3 and 1.4 breaks the antenna rule on two SRAM address inputs once the metal and gates inside the SRAMs are counted: bank 2's `B_ADDR[0]` and bank 1's `B_ADDR[1]`, at 233.5 and 228.2 on Metal3 against 200 in the strict check of release 1.2's rebuilt layout, which releases 1.3 and 1.4 start from (run r30). Sign-off's `check_antennas` does not count the SRAM's own wire and the kit's antenna deck credits a driver that only Metal4 joins, so both pass them. `flow/eco_sram_diodes.tcl` now puts a diode beside each of the two inputs at the end of release 1.3's ECO stage, and release 1.4's layout inherits them. `make own-checks` runs the strict check of `make check-antennas-strict` on both layouts, and its bad input runs in CI. The bench's `ties` run now also catches a `status_held` that keeps a held start through a core reset, a fault that every run passed, and the sign-off configuration of each release plants that fault. The diode stage was tried on a copy of the base layout, where it removed exactly the two inputs from the strict check's list and changed no other ratio. Release 1.3's layout rebuilt with it passes the strict check (no gate over 220) and every check of sign-off that had ended by the time of writing, and release 1.4's has been built but not judged (run r30, `runs/r30_sram_diodes.rst`).
+Main has changed since release 1.4, and no release holds the changes yet. The GDS of releases 1.3 and 1.4 breaks the antenna rule on two SRAM address inputs once the metal and gates inside the SRAMs are counted: bank 2's `B_ADDR[0]` and bank 1's `B_ADDR[1]`, at 233.5 and 228.2 on Metal3 against 200 in the strict check of release 1.2's rebuilt layout, which releases 1.3 and 1.4 start from (run r30). Sign-off's `check_antennas` does not count the SRAM's own wire and the kit's antenna deck credits a driver that only Metal4 joins, so both pass them. `flow/eco_sram_diodes.tcl` now puts a diode beside each of the two inputs at the end of release 1.3's ECO stage, and release 1.4's layout inherits them. `make own-checks` runs the strict check of `make check-antennas-strict` on both layouts, and its bad input runs in CI. The bench's `ties` run now also catches a `status_held` that keeps a held start through a core reset, a fault that every run passed, and the sign-off configuration of each release plants that fault. The diode stage was tried on a copy of the base layout, where it removed exactly the two inputs from the strict check's list and changed no other ratio. Release 1.3's layout rebuilt with it passes the strict check (no gate over 220) and gives SIGNOFF PASS (32 passed). Release 1.4's layout rebuilt on it misses setup by 4.7 ps on one endpoint of bank 2's count loop, which release 1.4 itself met, so `make signoff` of main fails until its ECO stage mends that path (run r30, `runs/r30_sram_diodes.rst`).
 
 Release 1.4 changes what becomes of a read-back pending at a cfg reset. A read-back written before a cfg reset could be answered with its old bin's count in place of one written after the reset (interface specification, section Resets). The core now drops a waiting read-back and makes an issued one stale in every cycle in which it reads the cfg domain in reset. It is a functional ECO on release 1.3's final database: release 1.2's RTL and release 1.3's patch stay, `eco/readback_reset.patch` changes release 1.3's patched copy (RTL, and a sweep in the generator's `reset_cfg` run that fails on release 1.3's RTL), and `flow/eco_readback.tcl` puts three gates on the data pins of the read-back registers and a buffer beside `cfg_run`, with every start cell in place. `signoff/narwhal_hst_readback.toml` judges it with a `[frozen]` table against release 1.3's database, release 1.2's goals, a goal of at most 20 added cells, and the fault `readback_unchanged`, which takes the patch back out of the copy's RTL and must make the bench fail. `ID[7:0]` stays 0x02, so software cannot tell release 1.4 from release 1.3 by a register.
 
@@ -35,9 +35,9 @@ What stays open:
 - The mutation check's four survivors are release 1.2's, which change no output that the interface specification fixes (`doc/verification.rst`, section on mutants).
 - By the sets of zones that the copy's runs flag, 14 of the 120 two-zone swaps of the saturation flags change no read of `SATURATED` (computed from the generator's checks, not simulated).
 - A read of `SATURATED` or a write-one-to-clear of bit 5 on the exact edge of the copy rests on the design review alone, since the bench has no event timed to a design edge.
-- The GDS of release 1.4, the signed-off release, has two SRAM inputs over the antenna limit (233.5 and 228.2 on Metal3 in the strict check of release 1.2's rebuilt layout, which releases 1.3 and 1.4 start from, against 200). Main's flow repairs them (release 1.3's rebuilt layout passes the strict check), but no release holds the repair, and release 1.4's layout with it has not been judged.
+- The GDS of release 1.4, the signed-off release, has two SRAM inputs over the antenna limit (233.5 and 228.2 on Metal3 in the strict check of release 1.2's rebuilt layout, which releases 1.3 and 1.4 start from, against 200). Main's flow repairs them (release 1.3's rebuilt layout passes the strict check and sign-off), but no release holds the repair.
 - Only the strict check guards the other SRAM inputs. On the base layout nine more are over 220, and release 1.2's ECO round happens to take them below 200. A diode beside every SRAM input would break the goal of 66,000 placed cells.
-- With the two diodes, placed cells will be 65,999 against release 1.2's goal of 66,000, if the later antenna rounds add no more diodes than before.
+- Release 1.4's layout rebuilt with the diodes misses setup at the slow corner by 0.004719 ns on one of 17,271 endpoints (`u_bank2/u_coarse/forward_c7` to `c5_data[24]`), so sign-off of main's release 1.4 fails (run r30). By the stage logs of r30 it places 65,999 cells (release 1.3's 65,986, four gates and nine antenna diodes) against release 1.2's goal of 66,000, a count that sign-off had not yet reported.
 - `signoff/pending` is empty.
 
 ## Targets and results
