@@ -79,7 +79,7 @@ Release 1.4's stage then ran on it (18:38 to 19:34 UTC), and its antenna round a
 
    fail setup/func/slow_1p08V_125C: -0.004719 ns (at least 0), u_bank2/u_coarse/forward_c7$_DFF_PN0_/Q to u_bank2/u_coarse/c5_data[24]$_DFF_PN0_/D; 1 of 17271 endpoints miss, by 0.004719 ns in all
 
-The path has 7.75 ns of logic, with ``_0859_`` (``sg13g2_nand3_1``, 48.6 fF, 0.787 ns) as its slowest stage. Release 1.4's stage routes globally again and its detailed routing reroutes nets around its gates, so its result follows every change of its start database, here the two diodes and their nets. RB_STRICT The sign-off's other checks had passed as far as they had run (bench, equiv, frozen, placement, antenna, electrical, routing, power among them) when this was written, and its DRC, LVS and fault checks had not ended.
+The path has 7.75 ns of logic, with ``_0859_`` (``sg13g2_nand3_1``, 48.6 fF, 0.787 ns) as its slowest stage. Release 1.4's stage routes globally again and its detailed routing reroutes nets around its gates, so its result follows every change of its start database, here the two diodes and their nets. ``make antenna-strict-readback`` on its GDS gave ``STRICT ANTENNA CHECK PASSED: readback, 8 gates flagged, none over 220``, the same four standing inputs. The sign-off's other checks had passed as far as they had run (bench, equiv, frozen, placement, antenna, electrical, routing, power among them) when this was written, and its DRC, LVS and fault checks had not ended.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ The path has 7.75 ns of logic, with ``_0859_`` (``sg13g2_nand3_1``, 48.6 fF, 0.7
      - not run (two, by release 1.2's rebuilt layout)
      - none
      - not run
-     - RB_COUNT
+     - none
    * - setup WNS, slow (ns)
      - +0.004913
      - +0.005178

@@ -16,7 +16,7 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 A release is built by `make signoff` from a clean checkout of its commit. Release 1.4 is the signed-off release: `make signoff` of a clean checkout of commit 1e7d996c884f897955f03e6edbd348c7b42580c9 gave SIGNOFF PASS for releases 1.4 and 1.3 and passed the own checks, and `signoff run signoff/narwhal_hst_readback.toml --release` on its output gave SIGNOFF PASS (run r29, `runs/r29_release.rst`).
 
-Main has changed since release 1.4, and no release holds the changes yet. The GDS of releases 1.3 and 1.4 breaks the antenna rule on two SRAM address inputs once the metal and gates inside the SRAMs are counted: bank 2's `B_ADDR[0]` and bank 1's `B_ADDR[1]`, at 233.5 and 228.2 on Metal3 against 200 in the strict check of release 1.2's rebuilt layout, which releases 1.3 and 1.4 start from (run r30). Sign-off's `check_antennas` does not count the SRAM's own wire and the kit's antenna deck credits a driver that only Metal4 joins, so both pass them. `flow/eco_sram_diodes.tcl` now puts a diode beside each of the two inputs at the end of release 1.3's ECO stage, and release 1.4's layout inherits them. `make own-checks` runs the strict check of `make check-antennas-strict` on both layouts, and its bad input runs in CI. The bench's `ties` run now also catches a `status_held` that keeps a held start through a core reset, a fault that every run passed, and the sign-off configuration of each release plants that fault. The diode stage was tried on a copy of the base layout, where it removed exactly the two inputs from the strict check's list and changed no other ratio. Release 1.3's layout rebuilt with it passes the strict check (no gate over 220) and gives SIGNOFF PASS (32 passed). Release 1.4's layout rebuilt on it misses setup by 4.7 ps on one endpoint of bank 2's count loop, which release 1.4 itself met, so `make signoff` of main fails until its ECO stage mends that path (run r30, `runs/r30_sram_diodes.rst`).
+Main has changed since release 1.4, and no release holds the changes yet. The GDS of releases 1.3 and 1.4 breaks the antenna rule on two SRAM address inputs once the metal and gates inside the SRAMs are counted: bank 2's `B_ADDR[0]` and bank 1's `B_ADDR[1]`, at 233.5 and 228.2 on Metal3 against 200 in the strict check of release 1.2's rebuilt layout, which releases 1.3 and 1.4 start from (run r30). Sign-off's `check_antennas` does not count the SRAM's own wire and the kit's antenna deck credits a driver that only Metal4 joins, so both pass them. `flow/eco_sram_diodes.tcl` now puts a diode beside each of the two inputs at the end of release 1.3's ECO stage, and release 1.4's layout inherits them. `make own-checks` runs the strict check of `make check-antennas-strict` on both layouts, and its bad input runs in CI. The bench's `ties` run now also catches a `status_held` that keeps a held start through a core reset, a fault that every run passed, and the sign-off configuration of each release plants that fault. The diode stage was tried on a copy of the base layout, where it removed exactly the two inputs from the strict check's list and changed no other ratio. Release 1.3's layout rebuilt with it passes the strict check (no gate over 220) and gives SIGNOFF PASS (32 passed). Release 1.4's layout rebuilt on it passes the strict check too, but misses setup by 4.7 ps on one endpoint of bank 2's count loop, which release 1.4 itself met, so `make signoff` of main fails until its ECO stage mends that path (run r30, `runs/r30_sram_diodes.rst`).
 
 Release 1.4 changes what becomes of a read-back pending at a cfg reset. A read-back written before a cfg reset could be answered with its old bin's count in place of one written after the reset (interface specification, section Resets). The core now drops a waiting read-back and makes an issued one stale in every cycle in which it reads the cfg domain in reset. It is a functional ECO on release 1.3's final database: release 1.2's RTL and release 1.3's patch stay, `eco/readback_reset.patch` changes release 1.3's patched copy (RTL, and a sweep in the generator's `reset_cfg` run that fails on release 1.3's RTL), and `flow/eco_readback.tcl` puts three gates on the data pins of the read-back registers and a buffer beside `cfg_run`, with every start cell in place. `signoff/narwhal_hst_readback.toml` judges it with a `[frozen]` table against release 1.3's database, release 1.2's goals, a goal of at most 20 added cells, and the fault `readback_unchanged`, which takes the patch back out of the copy's RTL and must make the bench fail. `ID[7:0]` stays 0x02, so software cannot tell release 1.4 from release 1.3 by a register.
 
