@@ -356,7 +356,7 @@ Each reset is asserted asynchronously and released on the domain's own clock thr
    * - ``rst_tdc_n``
      - All four lane FIFOs are flushed on both sides and the marker barrier is cleared. After release each lane drops its timestamps (``DROP_IDLE``) until it reads its first marker, so every lane restarts at the same shot. Frame state, histograms, counters and registers are kept.
    * - ``rst_core_n``
-     - The lane FIFOs are flushed on both sides through one synchronizer into ``clk_tdc``, so all lanes leave the flush on the same edge and restart at the same marker. Frame state returns to clearing, an open frame or a stream in progress is abandoned without ``dsp_last``, counters and the frame number return to zero, and the coarse histograms, candidates and fine windows are cleared. A start that arrives during the clear, in the first cycle after release or later, is held and the frame opens when the clear ends. Registers keep their values. A pending read-back ends in error. The saturation flags and ``SATURATED`` clear, so an abandoned stream neither copies the flags nor sets ``IRQ_STATUS`` bit 5 (release 1.3).
+     - The lane FIFOs are flushed on both sides through one synchronizer into ``clk_tdc``, so all lanes leave the flush on the same edge and restart at the same marker. Frame state returns to clearing and a held start is dropped, an open frame or a stream in progress is abandoned without ``dsp_last``, counters and the frame number return to zero, and the coarse histograms, candidates and fine windows are cleared. A start that arrives during the clear, in the first cycle after release or later, is held and the frame opens when the clear ends. Registers keep their values. A pending read-back ends in error. The saturation flags and ``SATURATED`` clear, so an abandoned stream neither copies the flags nor sets ``IRQ_STATUS`` bit 5 (release 1.3).
    * - ``rst_cfg_n``
      - ``IRQ_ENABLE``, ``LANE_OFFSET``, ``MASK``, ``READBACK_ADDR`` and ``READBACK_DATA`` (count, busy and error) return to their reset values, and ``IRQ_STATUS`` clears, bit 5 and its enable too. The counters, the saturation flags and ``SATURATED`` are kept. A copy whose held event is sampled by a ``clk_cfg`` edge after the cfg reset synchronizer has released sets its ``IRQ_STATUS`` bits, and an earlier one sets none, as for ``FRAME_DONE`` (release 1.3). A running frame continues with the offsets and masks copied at its start. A read-back still pending when the cfg reset is asserted is abandoned. The core never answers it, and a read-back written after the reset returns its own bin (release 1.4). A command is never repeated or lost by a reset of either domain: a ``CLEAR_COUNTERS`` written once clears the counters exactly once, unless the core is in reset when it is written.
 
