@@ -135,30 +135,39 @@ eco-copy:
 eco-synth: eco-copy
 	$(MAKE) synth FLOW_VARIANT=sat RTL_DIR=$(ECO_COPY)/rtl
 
+# The graft's inputs keep their dates while their content stays, so that a new checkout does not
+# rebuild the stage.
+keep_if_same = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
 # Both netlists flattened with the database's level separator, and the term netlist
 $(ECO_DIR)/%_flat.json: $(RESULTS_ROOT)/%/1_2_yosys.v
 	yosys -q -p "$(foreach lib,$(STDCELL_LIB) $(SRAM_LIBS),read_liberty -lib $(lib);) read_verilog $<; \
-		hierarchy -top narwhal_hst; setattr -mod -unset keep_hierarchy; flatten -separator /; write_json $@"
+		hierarchy -top narwhal_hst; setattr -mod -unset keep_hierarchy; flatten -separator /; write_json $@.new"
+	$(call keep_if_same,$@)
 
 $(ECO_DIR)/terms.json: eco/saturation_terms.sv
 	yosys -q -p "read_liberty -lib $(STDCELL_LIB); read_verilog -sv $<; synth -top saturation_terms -flatten; \
-		abc -liberty $(STDCELL_LIB); opt_clean -purge; write_json $@"
+		abc -liberty $(STDCELL_LIB); opt_clean -purge; write_json $@.new"
+	$(call keep_if_same,$@)
 
 # The added registers' next state, mapped flat for area (ABC's area mapper after choice computation)
 $(ECO_DIR)/next.json: eco/saturation_next.sv
 	yosys -q -p "read_liberty -lib $(STDCELL_LIB); read_verilog -sv $<; synth -top saturation_next -flatten; \
-		abc -liberty $(STDCELL_LIB) -script +strash;dch,-f;amap;topo; opt_clean -purge; write_json $@"
+		abc -liberty $(STDCELL_LIB) -script +strash;dch,-f;amap;topo; opt_clean -purge; write_json $@.new"
+	$(call keep_if_same,$@)
 
 $(ECO_DIR)/next_map.csv: scripts/eco_next_map.py
 	mkdir -p $(@D)
-	python3 $< >$@
+	python3 $< >$@.new
+	$(call keep_if_same,$@)
 
 $(ECO_DIR)/graft.tcl: $(ECO_DIR)/sat_flat.json $(ECO_DIR)/base_flat.json $(ECO_DIR)/terms.json \
 		eco/saturation_terms.csv $(ECO_DIR)/next.json $(ECO_DIR)/next_map.csv scripts/eco_graft.py
 	python3 scripts/eco_graft.py --new $(ECO_DIR)/sat_flat.json --old $(ECO_DIR)/base_flat.json \
 		--terms $(ECO_DIR)/terms.json --terms-map eco/saturation_terms.csv --terms-name eco_sat_term \
 		--terms $(ECO_DIR)/next.json --terms-map $(ECO_DIR)/next_map.csv --terms-name eco_sat_next \
-		--tcl $@ --report $(ECO_DIR)/graft.txt
+		--tcl $@.new --report $(ECO_DIR)/graft.txt
+	$(call keep_if_same,$@)
 
 SAT_INPUTS = flow/eco_saturation.tcl flow/eco_scan.tcl flow/eco_antennas.tcl flow/eco_sram_diodes.tcl flow/parasitics.tcl \
 	scripts/spef_drop_nets.py \

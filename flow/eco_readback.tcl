@@ -99,6 +99,44 @@ foreach {flop master pins} [list \
   puts "ECO readback: $name ($master) drives [$flop getName]/D"
 }
 
+# RESIZES
+# Built on release 1.3's layout with the SRAM diodes, this stage's routing left bank 2's c5_data[24]
+# 4.7 ps short at the slow corner, with zone_saturated[0] and bank 1's cand_count[33] within 10 ps
+# (run r30). scripts/resize_probe.tcl, run on that layout and its sign-off parasitics, chose one cell
+# at a time on the worst clk_core path: these four, each at the next drive strength, keep its origin
+# and grow only into room that fill held. Its nets are routed again with the gates'.
+set resizes {
+  u_bank2/u_coarse/place22549 sg13g2_buf_2
+  u_frame_ctrl/_194_ sg13g2_inv_2
+  u_bank1/u_insert/_1475_ sg13g2_inv_2
+  u_frame_ctrl/wire26212 sg13g2_buf_2
+}
+proc overlaps {inst} {
+  set box [$inst getBBox]
+  foreach other [$::block getInsts] {
+    if {$other eq $inst || [[$other getMaster] getType] eq "CORE_SPACER"} continue
+    set b [$other getBBox]
+    if {[$b xMin] < [$box xMax] && [$b xMax] > [$box xMin] && [$b yMin] < [$box yMax] && [$b yMax] > [$box yMin]} {
+      return [$other getName]
+    }
+  }
+  return ""
+}
+foreach {name master} $resizes {
+  set inst [find_inst $name]
+  set old [[$inst getMaster] getName]
+  set origin [$inst getOrigin]
+  $inst swapMaster [$db findMaster $master]
+  if {[$inst getOrigin] ne $origin} { error "ECO readback: $name moved when resized" }
+  set blocker [overlaps $inst]
+  if {$blocker ne ""} { error "ECO readback: $name as $master overlaps $blocker" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched $net }
+  }
+  puts "ECO readback: $name resized from $old to $master"
+}
+
 # PLACEMENT
 # Every start cell is locked while the gates are legalized, so none moves.
 set relocked {}
