@@ -267,7 +267,7 @@ C_UNIT_slow = 1.12
 C_UNIT_typ = 1
 C_UNIT_fast = 0.88
 # Rule prerequisites are expanded where the rule is read, so the lists come first.
-VIEWS_LAYOUT_NAME ?= run r28, release 1.4 candidate
+VIEWS_LAYOUT_NAME ?= run r31, release 1.5 candidate
 VIEWS_HANDOFF = $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner).sdc))
 VIEWS_FILES = $(addprefix $(VIEWS)/,narwhal_hst.gds narwhal_hst.lef narwhal_hst.v narwhal_hst_physical.v \
 	$(foreach corner,$(VIEWS_CORNERS),narwhal_hst_$(corner).spef narwhal_hst_$(corner).lib) \
