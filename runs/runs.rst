@@ -413,3 +413,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 65,986 (release 1.3, sign-off)
      - 
      - ``r30_sram_diodes.rst``
+   * - r31
+     - fce7eb4 (stage), a9e9353 (sign-off)
+     - four resizes in release 1.4's stage, chosen by ``scripts/resize_probe.tcl``: release 1.4 rebuilt on release 1.3's layout with the diodes gives SIGNOFF PASS (33 passed) and passes the strict antenna check
+     - +0.152 (release 1.4, sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 65,999 (sign-off)
+     - 1.0889e+06 (sign-off)
+     - ``r31_resize.rst``

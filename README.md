@@ -16,28 +16,28 @@ Narwhal-HST is the partial-histogram engine of an automotive scanning lidar rece
 
 A release is built by `make signoff` from a clean checkout of its commit. Release 1.4 is the signed-off release: `make signoff` of a clean checkout of commit 1e7d996c884f897955f03e6edbd348c7b42580c9 gave SIGNOFF PASS for releases 1.4 and 1.3 and passed the own checks, and `signoff run signoff/narwhal_hst_readback.toml --release` on its output gave SIGNOFF PASS (run r29, `runs/r29_release.rst`).
 
-Main has changed since release 1.4, and no release holds the changes yet. The GDS of releases 1.3 and 1.4 breaks the antenna rule on two SRAM address inputs once the metal and gates inside the SRAMs are counted: bank 2's `B_ADDR[0]` and bank 1's `B_ADDR[1]`, at 233.5 and 228.2 on Metal3 against 200 in the strict check of release 1.2's rebuilt layout, which releases 1.3 and 1.4 start from (run r30). Sign-off's `check_antennas` does not count the SRAM's own wire and the kit's antenna deck credits a driver that only Metal4 joins, so both pass them. `flow/eco_sram_diodes.tcl` now puts a diode beside each of the two inputs at the end of release 1.3's ECO stage, and release 1.4's layout inherits them. `make own-checks` runs the strict check of `make check-antennas-strict` on both layouts, and its bad input runs in CI. The bench's `ties` run now also catches a `status_held` that keeps a held start through a core reset, a fault that every run passed, and the sign-off configuration of each release plants that fault. The diode stage was tried on a copy of the base layout, where it removed exactly the two inputs from the strict check's list and changed no other ratio. Release 1.3's layout rebuilt with it passes the strict check (no gate over 220) and gives SIGNOFF PASS (32 passed). Release 1.4's layout rebuilt on it passes the strict check too, but misses setup by 4.7 ps on one endpoint of bank 2's count loop, which release 1.4 itself met, so `make signoff` of main fails until its ECO stage mends that path (run r30, `runs/r30_sram_diodes.rst`).
+Main has changed since release 1.4, and no release holds the changes yet. The GDS of releases 1.3 and 1.4 breaks the antenna rule on two SRAM address inputs once the metal and gates inside the SRAMs are counted: bank 2's `B_ADDR[0]` and bank 1's `B_ADDR[1]`, at 233.5 and 228.2 on Metal3 against 200 in the strict check of release 1.2's rebuilt layout, which releases 1.3 and 1.4 start from (run r30). Sign-off's `check_antennas` does not count the SRAM's own wire and the kit's antenna deck credits a driver that only Metal4 joins, so both pass them. `flow/eco_sram_diodes.tcl` now puts a diode beside each of the two inputs at the end of release 1.3's ECO stage, and release 1.4's layout inherits them. `make own-checks` runs the strict check of `make check-antennas-strict` on both layouts, and its bad input runs in CI. The bench's `ties` run now also catches a `status_held` that keeps a held start through a core reset, a fault that every run passed, and the sign-off configuration of each release plants that fault. The diode stage was tried on a copy of the base layout, where it removed exactly the two inputs from the strict check's list and changed no other ratio. Release 1.3's layout rebuilt with it passes the strict check (no gate over 220) and gives SIGNOFF PASS (32 passed, run r30, `runs/r30_sram_diodes.rst`). Release 1.4's stage built on it missed setup by 4.7 ps on one endpoint of bank 2's count loop, because its routing moved two nets of that path. The stage now also gives four cells on the worst `clk_core` paths the next drive strength in place, as chosen by `scripts/resize_probe.tcl`. Release 1.4's layout rebuilt with them passes the strict check and the other own checks, and gives SIGNOFF PASS: setup +0.152 ns (slow), hold +0.060 ns (fast), 65,999 placed cells and 86.80 mW (run r31, on commit a9e9353, `runs/r31_resize.rst`). The committed views are this layout's. The interface specification now also says that a core reset drops a start that is held when it is asserted, as the design does.
 
 Release 1.4 changes what becomes of a read-back pending at a cfg reset. A read-back written before a cfg reset could be answered with its old bin's count in place of one written after the reset (interface specification, section Resets). The core now drops a waiting read-back and makes an issued one stale in every cycle in which it reads the cfg domain in reset. It is a functional ECO on release 1.3's final database: release 1.2's RTL and release 1.3's patch stay, `eco/readback_reset.patch` changes release 1.3's patched copy (RTL, and a sweep in the generator's `reset_cfg` run that fails on release 1.3's RTL), and `flow/eco_readback.tcl` puts three gates on the data pins of the read-back registers and a buffer beside `cfg_run`, with every start cell in place. `signoff/narwhal_hst_readback.toml` judges it with a `[frozen]` table against release 1.3's database, release 1.2's goals, a goal of at most 20 added cells, and the fault `readback_unchanged`, which takes the patch back out of the copy's RTL and must make the bench fail. `ID[7:0]` stays 0x02, so software cannot tell release 1.4 from release 1.3 by a register.
 
-Release 1.4 is the layout of its candidate r28 (`runs/r28_candidate.rst`), which r29 rebuilt bit for bit. Four cells were added and none removed, moved or resized, 161 nets were rerouted, and the antenna round added nine diodes. Setup is +0.005 ns (slow) and hold +0.060 ns (fast), as in release 1.3. The committed views are release 1.4's: the LEF is release 1.3's, and the Liberty figures and achieved offsets differ from release 1.3's by about 1 ps.
+Release 1.4 is the layout of its candidate r28 (`runs/r28_candidate.rst`), which r29 rebuilt bit for bit. Four cells were added and none removed, moved or resized, 161 nets were rerouted, and the antenna round added nine diodes. Setup is +0.005 ns (slow) and hold +0.060 ns (fast), as in release 1.3. Release 1.4's views are release 1.3's LEF, with Liberty figures and achieved offsets about 1 ps from release 1.3's.
 
 Release 1.3 adds the saturation report (a flag for each zone that lost a coarse count, the register `SATURATED` at 0x0AC, `IRQ_STATUS` bit 5 and `ID[7:0]` = 0x02) as a functional ECO on release 1.2's routed layout. Release 1.2's RTL, model, bench and flow stay as they were, so `make` still rebuilds release 1.2's database, and `eco/saturation.patch` changes a copy of them. `flow/eco_saturation.tcl` grafts the 38 new registers onto the final database with every start cell in place: their next state is `eco/saturation_next.sv`, mapped flat on nets that the database already has, and the terms of `eco/saturation_terms.sv` take over the read data and interrupt registers. To meet release 1.2's cell and area goals, which release 1.3 keeps, the stage also gives 972 start cells with wide slack a smaller drive in place, which the frozen placement allows (`runs/r23_resize.rst`, `runs/r24_estimates.rst`, `runs/r25_candidate.rst`).
 
-CI (`.ci/run`, which calls `make ci`) passed all thirteen steps, among them the fault check of each release and the strict antenna check on its bad input, on a fresh clone of commit 03b8c53 with an empty HOME (6 threads, 22 minutes, beside run r30's flow).
+CI (`.ci/run`, which calls `make ci`) passed all thirteen steps, among them the fault check of each release and the strict antenna check on its bad input, on a fresh clone of commit fce7eb4 with an empty HOME (22 minutes, beside run r31's flow).
 
 What stays open:
 
-- Placed cells are 65,997 in release 1.4 against release 1.2's goal of 66,000, which releases 1.3 and 1.4 keep.
-- The setup margin is 5 ps, on the zone flags' clear (the frame-open pulse through `shadow_enable` to `zone_saturated[0]`, a flop on a clock leaf about 1 mm from its logic). The layout repeats only at six flow threads.
+- Placed cells are 65,997 in release 1.4 and 65,999 in main's release 1.4 layout (r31), against release 1.2's goal of 66,000, which releases 1.3 and 1.4 keep.
+- The setup margin of releases 1.3 and 1.4 is 5 ps, on the zone flags' clear (the frame-open pulse through `shadow_enable` to `zone_saturated[0]`, a flop on a clock leaf about 1 mm from its logic). Main's release 1.3 layout keeps 5 ps there (r30); main's release 1.4 layout has 0.152 ns (r31). The layout repeats only at six flow threads.
 - `clk_cfg` may arrive at most 0.060 ns before `clk_core` at the pins at the fast corner (integration notes, section Clocks), set by the hold slack of a mask register into its shadow copy.
 - The test of release 1.4 reaches the stale mark of a read-back issued to its bank, not the drop of one still waiting in the core during a clear or a stream (verification notes, section on release 1.4).
 - The mutation check's four survivors are release 1.2's, which change no output that the interface specification fixes (`doc/verification.rst`, section on mutants).
 - By the sets of zones that the copy's runs flag, 14 of the 120 two-zone swaps of the saturation flags change no read of `SATURATED` (computed from the generator's checks, not simulated).
 - A read of `SATURATED` or a write-one-to-clear of bit 5 on the exact edge of the copy rests on the design review alone, since the bench has no event timed to a design edge.
-- The GDS of release 1.4, the signed-off release, has two SRAM inputs over the antenna limit (233.5 and 228.2 on Metal3 in the strict check of release 1.2's rebuilt layout, which releases 1.3 and 1.4 start from, against 200). Main's flow repairs them (release 1.3's rebuilt layout passes the strict check and sign-off), but no release holds the repair.
+- The GDS of release 1.4, the signed-off release, has two SRAM inputs over the antenna limit (233.5 and 228.2 on Metal3 in the strict check of release 1.2's rebuilt layout, which releases 1.3 and 1.4 start from, against 200). Main's flow repairs them (both rebuilt layouts pass the strict check and sign-off, runs r30 and r31), but no release holds the repair.
 - Only the strict check guards the other SRAM inputs. On the base layout nine more are over 220, and release 1.2's ECO round happens to take them below 200. A diode beside every SRAM input would break the goal of 66,000 placed cells.
-- Release 1.4's layout rebuilt with the diodes misses setup at the slow corner by 0.004719 ns on one of 17,271 endpoints (`u_bank2/u_coarse/forward_c7` to `c5_data[24]`), so sign-off of main's release 1.4 fails (run r30). By the stage logs of r30 it places 65,999 cells (release 1.3's 65,986, four gates and nine antenna diodes) against release 1.2's goal of 66,000, a count that sign-off had not yet reported.
+- Release 1.5, which would hold the diodes and the resizes, is not made. Its `make signoff` from a clean checkout runs synthesis and four flow stages (about six and a half hours on this machine) and then both sign-offs and the own checks (about one and a half hours).
 - `signoff/pending` is empty.
 
 ## Targets and results
@@ -103,7 +103,7 @@ The project needs the `signoff` command of this machine (the project's sign-off)
 | `make sat` | release 1.3's ECO stage on release 1.2's final database: the new registers, their next state and the terms of `eco/` grafted by `flow/eco_saturation.tcl` (new flops on clock leaves with room, stitched into the chains by `flow/eco_scan.tcl`), repair on sign-off's parasitics with estimates for the nets that the graft touches, start cells downsized in place, incremental routing, antenna rounds, a diode beside each SRAM input that `flow/eco_sram_diodes.tcl` lists, fill and GDS (variant `sat`) |
 | `make readback-copy` | release 1.4's copy: release 1.3's patch and then `eco/readback_reset.patch`, in `build/eco/copy_readback`, with its cases generated again |
 | `make readback-synth` | synthesis of release 1.4's copy (variant `readback`), which sign-off's equivalence check compares the final netlist with |
-| `make readback` | release 1.4's ECO stage on release 1.3's final database: `flow/eco_readback.tcl` puts three gates on the data pins of the read-back registers and a buffer for `cfg_run`, legalizes them with every start cell locked, routes the touched nets, runs the antenna rounds, fill and GDS (variant `readback`) |
+| `make readback` | release 1.4's ECO stage on release 1.3's final database: `flow/eco_readback.tcl` puts three gates on the data pins of the read-back registers and a buffer for `cfg_run`, gives four cells on the worst `clk_core` paths the next drive strength in place, legalizes the gates with every start cell locked, routes the touched nets, runs the antenna rounds, fill and GDS (variant `readback`) |
 | `make wire-rc-fit` | fits the flow's wire estimates to sign-off's extraction of a routed layout and writes `flow/parasitics.tcl` |
 | `make views` | the hand-off views of the variant `readback` (release 1.4) into `build/views` (see below) |
 | `make views-refresh` | copies the rebuilt LEF, Liberty files and achieved skew schedule into `views/` |
