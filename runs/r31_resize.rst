@@ -114,3 +114,4 @@ Not done
 
 - Release 1.3's layout is unchanged from r30, whose sign-off passed with its worst setup at +0.005178 ns on ``zone_saturated[0]``. The four resizes are in release 1.4's stage only.
 - No release holds the change yet. On this machine a clean checkout's ``make signoff`` runs the flow from synthesis through four stages (about six and a half hours) before sign-off and the own checks (about one and a half hours).
+- A clean clone of commit 7fe3f0d ran ``make sat NUM_CORES=6`` beside this run, with an empty build folder: release 1.2's base (21:07 to 23:20 UTC), its ECO round (to 00:29) and release 1.3's stage with the diodes (to 02:29). Its final databases of the three equal, byte for byte, the ones that this run's stage started from (and KLayout's ``strmcmp`` finds the two GDS files of release 1.3's stage equal). The commits since 7fe3f0d change none of those stages' inputs.
