@@ -100,7 +100,7 @@ Budgets count from the mean clock arrival at the block's registers, in the funct
 Clocks
 ------
 
-``clk_cfg`` must be ``clk_core`` divided by two at the top, with rising edges aligned at the block's pins within the bounds below, because the paths between the two domains are timed. The timing views carry only the clock-tree arcs of ``clk_cfg``, so a top level timed with them cannot see a skew between the two pins, and the bounds must be held by the chip's tree. A later ``clk_cfg`` takes hold slack from the core-to-cfg paths and setup slack from the cfg-to-core paths, and an earlier one the reverse. The bounds are the smaller slack in each case, from the worst register paths of each direction on release 1.4's layout (runs r28 and r29, sign-off's extraction, ``scripts/crossing_margins.tcl``). At both corners hold sets them, and setup leaves at least 3.8 ns.
+``clk_cfg`` must be ``clk_core`` divided by two at the top, with rising edges aligned at the block's pins within the bounds below, because the paths between the two domains are timed. The timing views carry only the clock-tree arcs of ``clk_cfg``, so a top level timed with them cannot see a skew between the two pins, and the bounds must be held by the chip's tree. A later ``clk_cfg`` takes hold slack from the core-to-cfg paths and setup slack from the cfg-to-core paths, and an earlier one the reverse. The bounds are the smaller slack in each case, from the worst register paths of each direction on release 1.5's layout (run r32, sign-off's extraction, ``scripts/crossing_margins.tcl``). At both corners hold sets them, and setup leaves at least 3.8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +110,9 @@ Clocks
      - ``clk_cfg`` late by at most
      - worst paths
    * - slow
-     - 0.333 ns
+     - 0.332 ns
      - 0.623 ns
-     - hold 0.333 ns from ``mask_high_reg[11]`` into its shadow copy, hold 0.623 ns from ``event_hold[3]`` into ``irq_status[3]``
+     - hold 0.332 ns from ``mask_high_reg[11]`` into its shadow copy, hold 0.623 ns from ``event_hold[3]`` into ``irq_status[3]``
    * - fast
      - 0.060 ns
      - 0.229 ns
@@ -128,21 +128,21 @@ A skew at the bound leaves the worst crossing path with no margin. ``clk_tdc`` i
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 1.296 to 1.847
+     - 1.296 to 1.848
      - 0.846 to 1.199
      - 0.583 to 0.837
    * - ``clk_cfg``
-     - 1.568 to 1.698
+     - 1.567 to 1.697
      - 0.980 to 1.072
-     - 0.648 to 0.712
+     - 0.647 to 0.712
    * - ``clk_tdc``
-     - 1.523 to 1.712
-     - 0.962 to 1.083
-     - 0.649 to 0.722
+     - 1.523 to 1.713
+     - 0.962 to 1.084
+     - 0.649 to 0.723
 
-These are the views' minimum and maximum clock-tree paths (rising edge) of release 1.4 (runs r28 and r29), without derates and with an undriven clock pin. Release 1.3's lie within 2 ps of them and release 1.2's up to 20 ps lower. Sign-off's mean arrival at the port registers at the slow corner is 1.803 ns (``clk_core``), 1.627 ns (``clk_cfg``) and 1.681 ns (``clk_tdc``) on r29.
+These are the views' minimum and maximum clock-tree paths (rising edge) of release 1.5 (run r32), without derates and with an undriven clock pin. Releases 1.3's and 1.4's lie within 2 ps of them and release 1.2's up to 20 ps lower. Sign-off's mean arrival at the port registers at the slow corner is 1.803 ns (``clk_core``), 1.627 ns (``clk_cfg``) and 1.682 ns (``clk_tdc``) on r32.
 
-The skew schedule runs the 16 SRAM clock pins 0.35 ns earlier and the 1,440 zone tracker registers 0.15 ns later than the mean of ``clk_core``. On release 1.4 (runs r28 and r29) the trackers achieve +0.154 ns (worst register 0.074 ns off) and the SRAM pins -0.354 ns (worst pin 0.010 ns off), as on release 1.3,, against +0.155 and -0.350 ns on release 1.2 (run r19). At the slow corner the earliest ``clk_core`` pin is an SRAM clock pin and the latest a tracker register.
+The skew schedule runs the 16 SRAM clock pins 0.35 ns earlier and the 1,440 zone tracker registers 0.15 ns later than the mean of ``clk_core``. On release 1.5 (run r32) the trackers achieve +0.154 ns (worst register 0.074 ns off) and the SRAM pins -0.354 ns (worst pin 0.010 ns off), as on releases 1.3 and 1.4, against +0.155 and -0.350 ns on release 1.2 (run r19). At the slow corner the earliest ``clk_core`` pin is an SRAM clock pin and the latest a tracker register.
 
 Resets
 ------
@@ -152,7 +152,7 @@ Each reset port is asserted asynchronously, with no timing requirement beyond th
 Registers
 ---------
 
-The register map is given in the interface specification. ``ID[7:0]`` is 0x01 in release 1.2 and 0x02 in releases 1.3 and 1.4. Release 1.3 adds one register and one interrupt, and changes nothing else that software sees. Release 1.4 keeps the register map and ``ID`` of release 1.3 and changes only what becomes of a read-back pending at a cfg reset (interface specification, section Resets), so software cannot tell it from release 1.3 by a register.
+The register map is given in the interface specification. ``ID[7:0]`` is 0x01 in release 1.2 and 0x02 in releases 1.3 to 1.5. Release 1.3 adds one register and one interrupt, and changes nothing else that software sees. Release 1.4 keeps the register map and ``ID`` of release 1.3 and changes only what becomes of a read-back pending at a cfg reset (interface specification, section Resets), so software cannot tell it from release 1.3 by a register. Release 1.5 changes only the layout.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,7 @@ Supply
 
 The block's supply pins are its TopMetal1 straps, 2.2 um wide and running north to south over the whole block: 31 VDD straps with left edges at x = 51.26 + 75.6 k um and 31 VSS straps at x = 13.46 + 75.6 k um. The block has no ring. The SRAM array supply is tied to VDD inside the block.
 
-Release 1.4 (run r29) draws 86.80 mW at the typical corner on the sustained workload: 31.20 mW in the SRAMs, 27.12 mW in the flops and latches, 19.96 mW in the clock tree and its gates and 8.52 mW in the other logic, of which 0.02 mW is leakage. Release 1.3 draws 86.79 mW and release 1.2 86.57 mW. Static IR drop was analysed at that power, with the grid fed where the chip's TopMetal2 straps cross the block's straps, taken as horizontal TopMetal2 straps every 150 um. The block's own drop on r29 is 0.101% on VSS (1.22 mV) and 0.157% on VDD (1.88 mV), which leaves 2.90% and 2.84% of the 3% per rail to the chip's grid down to its TopMetal2 straps.
+Release 1.5 (run r32) draws 86.79 mW at the typical corner on the sustained workload: 31.20 mW in the SRAMs, 27.12 mW in the flops and latches, 19.96 mW in the clock tree and its gates and 8.52 mW in the other logic, of which 0.02 mW is leakage. Release 1.4 draws 86.80 mW, release 1.3 86.79 mW and release 1.2 86.57 mW. Static IR drop was analysed at that power, with the grid fed where the chip's TopMetal2 straps cross the block's straps, taken as horizontal TopMetal2 straps every 150 um. The block's own drop on r32 is 0.101% on VSS (1.22 mV) and 0.157% on VDD (1.88 mV), which leaves 2.90% and 2.84% of the 3% per rail to the chip's grid down to its TopMetal2 straps.
 
 Constraints
 -----------
@@ -217,13 +217,15 @@ The exceptions are few, and each has its reason in the SDC. Sign-off counts the 
      - 430
      - 14,664
 
-The 15,094 excepted endpoints of 46,065 timed ones on release 1.2 (15,178 of 46,231 on releases 1.3 and 1.4, runs r26 and r29) are the sum of the two modes. The counts in the table are release 1.2's. In the shift mode the four flush synchronizers drop out of the crossing set, since ``scan_mode`` cuts their path, and every shift path between the test clocks keeps its hold check, the lockup latches included.
+The 15,094 excepted endpoints of 46,065 timed ones on release 1.2 (15,178 of 46,231 on releases 1.3 to 1.5, runs r26, r29 and r32) are the sum of the two modes. The counts in the table are release 1.2's. In the shift mode the four flush synchronizers drop out of the crossing set, since ``scan_mode`` cuts their path, and every shift path between the test clocks keeps its hold check, the lockup latches included.
 
 Status
 ------
 
-Release 1.4 is the signed-off release (commit 1e7d996c884f897955f03e6edbd348c7b42580c9, run r29). Release 1.3 (commit 9143a3344ed07f932e4b5d474b43435f41750d91, run r26) and release 1.2 (commit a7e53c09e23d5e6addcf2f2f06dd7c2227e50741, run r19) came before it, and their views and these notes' figures for them are built from their commits.
+Release 1.5 is the signed-off release (commit cef790e45e79fe4c3a5344470ec74f0c280e5163, run r32). Release 1.4 (commit 1e7d996c884f897955f03e6edbd348c7b42580c9, run r29), release 1.3 (commit 9143a3344ed07f932e4b5d474b43435f41750d91, run r26) and release 1.2 (commit a7e53c09e23d5e6addcf2f2f06dd7c2227e50741, run r19) came before it, and their views and these notes' figures for them are built from their commits.
 
-Release 1.4 changes only what becomes of a read-back pending at a cfg reset. It is the layout of its candidate, run r28, which the release run r29 rebuilt bit for bit from a clean checkout: release 1.3's layout with three gates and a buffer added, and every start cell, pin and the clock tree unchanged (sign-off's frozen check). The views under ``views/`` and the figures in these notes come from r28 and r29. Its smallest margins are release 1.3's, on the same paths. A top level that moves from release 1.3 to release 1.4 keeps its floorplan, pin plan and scan chains, and the new timing views differ from release 1.3's by about 1 ps.
+Release 1.5 has release 1.4's function and changes only the layout. Release 1.3's ECO stage puts an antenna diode beside bank 2's coarse SRAM input ``B_ADDR[0]`` and bank 1's coarse SRAM input ``B_ADDR[1]``, whose nets are over the kit's antenna limit in the GDS of releases 1.3 and 1.4 once the SRAMs' own metal and gates are counted, and release 1.4's ECO stage gives four cells the next drive strength in place. The outline, pins, pin order, scan chains and every start cell's place are unchanged (sign-off's frozen check against release 1.3's stage, as for release 1.4). The views under ``views/`` and the figures in these notes come from r32. Its smallest margins are setup at the slow corner, 0.152 ns on bank 2's count loop, and hold at the fast corner, 0.060 ns from the ``clk_cfg`` mask register ``mask_low_reg[21]`` into its ``clk_core`` shadow copy. A top level that moves from release 1.4 to release 1.5 takes the new GDS and timing views and keeps its floorplan, pin plan and scan chains: the LEF is release 1.4's, and the timing views differ from release 1.4's by at most 1.4 ps.
+
+Release 1.4 changes only what becomes of a read-back pending at a cfg reset: release 1.3's layout with three gates and a buffer added, and every start cell, pin and the clock tree unchanged (sign-off's frozen check).
 
 Release 1.3, the saturation report, is the layout of its candidate, run r25, which the release run r26 rebuilt bit for bit from a clean checkout. It is release 1.2's layout with the ECO grafted on: the outline, pins, pin order, every start cell's place and the clock tree are unchanged (sign-off's frozen check), 38 flops join existing clock leaves, the chains grow by the new flops, and 972 start cells with wide slack have a smaller drive in place. It passes every sign-off check of its configuration in both modes at every corner, and meets the goals that release 1.3 keeps from release 1.2. Its smallest margins are setup at the slow corner, 0.005 ns on the clear of the zone flags, and hold at the fast corner, 0.060 ns from the ``clk_cfg`` mask register ``mask_low_reg[21]`` into its ``clk_core`` shadow copy. A top level that moves from release 1.2 to release 1.3 keeps its floorplan and pin plan, and must take the new timing views, whose insertion delays moved by at most 20 ps, and the new scan chain lengths.

@@ -424,3 +424,14 @@ One row per run that decided something. Slack is at the slow corner with 5% OCV 
      - 65,999 (sign-off)
      - 1.0889e+06 (sign-off)
      - ``r31_resize.rst``
+   * - r32
+     - cef790e
+     - release 1.5: ``make signoff`` of a clean checkout on a new machine; SIGNOFF PASS for the hand-off layout and release 1.3's stage under it, own checks pass (strict antenna check: no gate over 220 on either GDS), SIGNOFF PASS with ``--release``
+     - +0.152 (sign-off)
+     - 0 (sign-off)
+     - +0.060 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 65,999 (sign-off)
+     - 1,088,910 (sign-off)
+     - ``r32_release.rst``
