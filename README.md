@@ -23,7 +23,7 @@ Release 1.4 changes what becomes of a read-back pending at a cfg reset. A read-b
 
 Release 1.3 adds the saturation report (a flag for each zone that lost a coarse count, the register `SATURATED` at 0x0AC, `IRQ_STATUS` bit 5 and `ID[7:0]` = 0x02) as a functional ECO on release 1.2's routed layout. Release 1.2's RTL, model, bench and flow stay as they were, so `make` still rebuilds release 1.2's database, and `eco/saturation.patch` changes a copy of them. `flow/eco_saturation.tcl` grafts the 38 new registers onto the final database with every start cell in place: their next state is `eco/saturation_next.sv`, mapped flat on nets that the database already has, and the terms of `eco/saturation_terms.sv` take over the read data and interrupt registers. To meet release 1.2's cell and area goals, which release 1.3 keeps, the stage also gives 972 start cells with wide slack a smaller drive in place, which the frozen placement allows (`runs/r23_resize.rst`, `runs/r24_estimates.rst`, `runs/r25_candidate.rst`).
 
-CI (`.ci/run`, which calls `make ci`) passed all thirteen steps, among them the fault check of each release and the strict antenna check on its bad input, on a fresh clone of commit cef790e with an empty HOME (10 minutes, beside the clean `make signoff` of r32).
+CI (`.ci/run`, which calls `make ci`) passed all thirteen steps, among them the fault check of each release and the strict antenna check on its bad input, on fresh clones of commit cef790e (10 minutes, beside the clean `make signoff` of r32) and of commit 7e79cd7 (9 minutes), each with an empty HOME.
 
 What stays open:
 
